@@ -79,7 +79,7 @@ $(BUILD)/$(1)/$(2).sum: FORCE $(BUILD)/$(1)/$(3)
 	@$(STAMP) $$@ $(call step_script,$(1),$(2)) $(wildcard flow/$(1)/settings.tcl) flow/common/open.tcl $(4) $$($(1)_SDC) $(BUILD)/$(1)/$(3) -- $$(LIB_FILES) $(if $(4),$$(FAST_LIB_FILES)) $$(LEF_FILES) $$(DONT_USE_CELLS)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
-	env FLOW_DIR=flow/$(1) DESIGN_TOP=$$($(1)_TOP) SDC_FILE=$$($(1)_SDC) REPORT_DIR=$(BUILD)/$(1)/reports \
+	env FLOW_DIR=flow/$(1) DESIGN_TOP=$$($(1)_TOP) SDC_FILE=$$($(1)_SDC) SHIFT_SDC_FILE=$$($(1)_SHIFT_SDC) REPORT_DIR=$(BUILD)/$(1)/reports \
 	  NETLIST=$(BUILD)/$(1)/1_synth.v $(if $(filter %.odb,$(3)),IN_DB=$(BUILD)/$(1)/$(3)) OUT_DB=$$@ \
 	  OUT_DEF=$(BUILD)/$(1)/$(2).def OUT_NETLIST=$(BUILD)/$(1)/$(2).v \
 	  $(PNR_RUN) $(call step_script,$(1),$(2)) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log

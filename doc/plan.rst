@@ -488,22 +488,51 @@ Top
 
 The slices stand in one row along the south edge, 3 um above it, which leaves
 room for the short jogs from slice pins to the top's array pins. A strip along
-the north edge holds all top logic. The eight slices take 8 × 126 = 1,008 um,
-and a margin of 1 um at each end and seven channels of width ``c`` give a
-width of 1,010 + 7c um. At 6:1 the height is a sixth of that, and the strip
-takes what the slices and the 3 um leave. Channels of at most 12 um therefore
-allow a strip of at most 28.3 um. A strip of 26 um gives a height of
-3 + 151 + 26 = 180 um, a width of 1,080 um and channels of 10 um, which keeps
-2 um of the limit in reserve. The strip's 28,080 um² hold about 2,900 um² of
-cells, so its height is set by the outline and its wiring, not by its cells.
-The channels hold no logic.
+the north edge holds the port registers, the column stages and the west-end
+logic, and a gap between slices 3 and 4 holds the central issue control under
+the strip. The plain channels between the other slices hold no logic.
+
+The first estimate put all top logic in the strip. The eight slices of
+126 um take 1,008 um, and a margin of 1 um at each end and seven channels of
+width ``c`` give a width of 1,010 + 7c um. At 6:1 the height is a sixth of
+that, and a strip of 26 um with channels of 10 um gave 1,080 x 180 um. The
+estimate of about 2,900 um² of top cells did not hold once the issue control
+took the 64-pair age matrix and the two-generation scoreboard. Synthesis gives
+about 4,800 um² for that block alone, which the strip could hold only as a
+band 320 um long and 25 um high. Every wire of the pick loop then ran along
+the strip, the loop missed by 25 ps at SS, and detailed routing did not close
+on the horizontal layers at the centre (runs stager-05 to stager-09).
+
+The central block therefore stands in a gap of 48.4 um between the middle
+slices, where it has routes in both directions, and in the strip above it.
+The M6 result bands cross the gap at the slices' heights, and the gap's rows
+would reach the M7 straps only through M6, so the gap has rows above, between
+and below the bands (4,416 um² of rows). The other channels stay at 10.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - Slice, from its routed layout
+     - 130.0 x 155.5
+   * - Slice step, on the 0.432 um grid of sites and M5 tracks
+     - 140.4
+   * - Plain channel
+     - 10.4
+   * - Centre gap between slices 3 and 4
+     - 48.4
+   * - Strip
+     - 25.1
+   * - Outline
+     - 1,152.6 x 185.0 (6.23:1)
 
 Each slice column has its ring port registers and its column stage directly
 above the slice, and ring data pins ``[64k+63:64k]`` lie above slice ``k``.
-The scoreboard, sequencer, tag FIFO and credit counters sit at the centre of
-the strip below the header pins, between the columns of slices 3 and 4. The
-descriptor, credit, register ring and scan logic sit at the west end, with
-their pipeline registers above slice 2, about halfway to the centre.
+The scoreboard, sequencer, tag FIFO and credit counters sit in the centre gap
+and in the strip above it, below the header pins. The descriptor, credit,
+register ring and scan logic sit at the west end, with their pipeline
+registers placed by timing on the way to the centre.
 
 The west edge carries 219 pins (descriptors, credits, release reports,
 register ring, ``reg_clk``, ``reg_rst_n`` and the scan ports). Slice 0 stands
@@ -528,14 +557,14 @@ data registers share their last branches and the SRAM paths see little skew.
 
 At the top, ``clk`` enters at the centre of the north edge and drives a
 designed trunk along the strip. The trunk is a balanced binary tree with one
-tap for each slice column. The root at x = 540 um branches to the quarter
-points at 268 and 812 um, these to 132, 404, 676 and 948 um, and these to the
-column centres at 64 + 136k um. Every tap is 272 + 136 + 68 = 476 um of trunk
-from the pin, so all taps are balanced without padding. Each tap drives the
-slice's clock pin and a local tree for the port registers and column stage
-above it, so the ring port registers along 1,080 um stay within the port
-skew limit. The central and west units have their own local trees from the
-root and from the west tap.
+tap for each slice column. The root at the centre of the die branches to the
+mean of each half's taps, and so on down to the column centres. The halves
+are mirror images, so all taps are balanced without padding. Each tap drives
+the slice's clock pin and a local tree for the port registers and column
+stage above it, so the ring port registers along the die stay within the
+port skew limit. The central block takes its clock from the taps of slices 3
+and 4, each register from the nearer one, and the west units from the west
+tap.
 
 The top's tree is balanced against the clock latency in the slice's timing
 view, so that the slice's registers and the column registers above it see the

@@ -69,7 +69,8 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# supplies fed at the bump sites, 50 um apart, each on an M9 strap of its net
+# supplies fed at the bump sites, 50 um apart, each on an M9 strap of its net;
+# the lists are written by scripts/bump_sources.py from the top's grid
 [power]
 sources.VDD = [
   ["M9", 38.364, 25.0], ["M9", 38.364, 75.0], ["M9", 38.364, 125.0], ["M9", 38.364, 175.0],
@@ -94,6 +95,7 @@ sources.VDD = [
   ["M9", 988.364, 25.0], ["M9", 988.364, 75.0], ["M9", 988.364, 125.0], ["M9", 988.364, 175.0],
   ["M9", 1038.364, 25.0], ["M9", 1038.364, 75.0], ["M9", 1038.364, 125.0], ["M9", 1038.364, 175.0],
   ["M9", 1088.364, 25.0], ["M9", 1088.364, 75.0], ["M9", 1088.364, 125.0], ["M9", 1088.364, 175.0],
+  ["M9", 1138.364, 25.0], ["M9", 1138.364, 75.0], ["M9", 1138.364, 125.0], ["M9", 1138.364, 175.0],
 ]
 sources.VSS = [
   ["M9", 13.364, 25.0], ["M9", 13.364, 75.0], ["M9", 13.364, 125.0], ["M9", 13.364, 175.0],
@@ -136,6 +138,12 @@ names = [
   "ring_header[26]", "ring_header[27]", "ring_header[28]", "ring_header[29]", "ring_header[30]", "ring_header[31]",
 ]
 reason = "reserved bits: ring_header[31:21] and desc_data[63:27] are ignored by the specification"
+
+# a branch that the built transpose depth never takes
+[[coverage.exclude]]
+module = "issue_sequencer"
+text = ["end else if (block_end && pass_q != LAST_PASS) begin"]
+reason = "unreachable at TRANSPOSE_DEPTH 16: pass_q is loaded with 0 at each pick and only this branch would advance it, so it never differs from LAST_PASS (0)"
 
 # clock-domain crossings of the register ring, and the two reset pins
 [[crossing]]

@@ -12,16 +12,20 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 
 # tap of each slice column at the slice's centre
 set taps {}
+set spans {}
 set strip_bottom 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $slice_master} {
     regexp {\[([0-9]+)\\?\]} [$inst getName] -> index
     set box [$inst getBBox]
     dict set taps $index [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    dict set spans $index [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
     set strip_bottom [expr {max($strip_bottom, double([$box yMax]) / $dbu)}]
   }
 }
 set taps [lmap index [lsort -integer [dict keys $taps]] {dict get $taps $index}]
+set gap_left [lindex [dict get $spans [expr {[llength $taps] / 2 - 1}]] 1]
+set gap_right [lindex [dict get $spans [expr {[llength $taps] / 2}]] 0]
 set trunk_y [expr {($strip_bottom + $column_band + $core_top) / 2}]
 
 # sinks of clk: every register and slice clock pin, each going to the
@@ -88,6 +92,13 @@ foreach iterm $sinks {
 }
 set tap_nets [branch clock_trunk [expr {$die_width / 2}] $clock_net $taps]
 
+# The central block has about 5,000 registers in the gap and the strip above
+# it. On the taps of slices 3 and 4 its deep tree made those columns' port
+# registers about 100 ps later than the rest, so it has a tap of its own
+# beside the root, which also takes every other register in the gap.
+set root_net [[[$block findInst clock_trunk] findITerm Y] getNet]
+set centre_net [trunk_buffer clock_trunk_centre [expr {$die_width / 2}] $root_net]
+
 # The slice pins stay off the tap nets while the local trees are built, so
 # that these are balanced over the registers alone and stay shallow. Each
 # slice pin then joins the net that feeds its tap buffer, a trunk stage ahead
@@ -111,27 +122,41 @@ proc nearest_tap {iterm} {
   }
   return $nearest
 }
-set tap_of [dict create]
 foreach iterm $sinks {
   if {$iterm in $slice_pins} {
     continue
   }
-  set tap [nearest_tap $iterm]
-  $iterm connect [lindex $tap_nets $tap]
-  dict set tap_of [[$iterm getInst] getName] $tap
+  set name [string map {\\ {}} [[$iterm getInst] getName]]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {[lindex [split $name .] 0] in $centre_groups || ($x > $gap_left && $x < $gap_right)} {
+    $iterm connect $centre_net
+  } else {
+    $iterm connect [lindex $tap_nets [nearest_tap $iterm]]
+  }
 }
-foreach net $tap_nets tap $taps {
-  puts [format "tap %s at x %.1f: %d sinks" [$net getName] $tap [llength [$net getITerms]]]
+lappend tap_nets $centre_net
+foreach net $tap_nets x [concat $taps [expr {$die_width / 2}]] {
+  puts [format "tap %s at x %.1f: %d sinks" [$net getName] $x [llength [$net getITerms]]]
 }
 detailed_placement
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
 }
 
+# The trunk's wire delay does not scale with the corner as the cells of the
+# local trees do, which parts the column taps from the central tap at FF.
+# Double width halves the trunk's wire resistance.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+assign_ndr -ndr clock_trunk -net clk
+foreach inst $trunk_insts {
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+}
+
 # local trees below each tap and for the register ring clock
 estimate_parasitics -placement
 set tree_nets [concat [lmap net $tap_nets {$net getName}] reg_clk]
-# no wide clock wires: the centre of the strip has no track to spare
+# the local trees keep default wires; only the trunk is wide
 clock_tree_synthesis \
   -clk_nets $tree_nets \
   -apply_ndr none \
@@ -141,57 +166,14 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
 
-# The local trees differ in depth with their loads, the centre's taps
-# carrying over 2,000 registers and the end taps under 200. Taps whose
-# registers are reached early get buffers behind the tap until every tap's
-# mean latency lies within a buffer's delay of the latest.
-set ::clock_tree_built 1
-set balance_nets $tap_nets
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  set sums [dict create]
-  # register latencies at SS by the sign-off helper that the constraints source
-  dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
-    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
-    if {[dict exists $tap_of $name]} {
-      dict lappend sums [dict get $tap_of $name] $latency
-    }
-  }
-  set means [lmap tap [lsort -integer [dict keys $sums]] {
-    set values [dict get $sums $tap]
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-  }]
-  set latest [tcl::mathfunc::max {*}$means]
-  puts "round $round: tap latencies [lmap mean $means {format %.1f $mean}] ps"
-  set added 0
-  foreach mean $means tap [lsort -integer [dict keys $sums]] {
-    if {$latest - $mean < $balance_step} {
-      continue
-    }
-    set net [lindex $balance_nets $tap]
-    set driver [[$net getFirstOutput] getInst]
-    set box [$driver getBBox]
-    set buffer [insert_buffer -net [$net getName] -buffer_cell $balance_buffer \
-      -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-      -buffer_name clock_balance_${tap}_$round -net_name clock_balance_${tap}_$round]
-    if {[catch {get_full_name $buffer} name]} {
-      set name [$buffer getName]
-    }
-    lset balance_nets $tap [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
-    incr added
-  }
-  if {$added == 0} {
-    break
-  }
-}
-
-set_dont_touch [concat [lmap inst $trunk_insts {$inst getName}]]
-
 # slice pins onto the nets that feed their tap buffers
 foreach iterm $slice_pins {
   set driver [[lindex $tap_nets [nearest_tap $iterm]] getFirstOutput]
   $iterm connect [[[$driver getInst] findITerm A] getNet]
 }
+
+set ::clock_tree_built 1
+set_dont_touch [concat [lmap inst $trunk_insts {$inst getName}]]
 
 detailed_placement
 check_placement -verbose

@@ -24,8 +24,9 @@ set slice_height [expr {double([$master getHeight]) / $dbu}]
 # pitch, so that every copy has its pins on the same tracks, and stand on the
 # row grid.
 set slice_step [expr {ceil(($slice_width + $channel_width) / $slice_step_grid) * $slice_step_grid}]
+set centre_shift [expr {ceil(($centre_gap - $channel_width) / $slice_step_grid) * $slice_step_grid}]
 set slice_y [expr {ceil($south_margin / $row_height) * $row_height}]
-set row_width [expr {($slice_count - 1) * $slice_step + $slice_width}]
+set row_width [expr {($slice_count - 1) * $slice_step + $centre_shift + $slice_width}]
 set die_width [expr {ceil((2 * $end_margin + $row_width) / $slice_step_grid) * $slice_step_grid}]
 set die_height [expr {ceil(($slice_y + $slice_height + $strip_height) / $row_height) * $row_height}]
 set core_left $end_margin
@@ -37,24 +38,12 @@ initialize_floorplan \
   -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# slices, west to east in index order
+# slices, west to east in index order, the east half beyond the centre gap
 dict for {index inst} $slices {
-  set x [expr {$end_margin + $index * $slice_step}]
+  set x [expr {$end_margin + $index * $slice_step + ($index >= $slice_count / 2 ? $centre_shift : 0)}]
   place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0 -exact
   $inst setPlacementStatus LOCKED
 }
-
-# rows in the north strip and below the slices
-# Rows beside and between the slices are too short to hold logic, so the
-# channels stay plain. The rows below the slices take only the array port
-# buffers.
-cut_rows -halo_width_x 0 -halo_width_y [expr {2 * $row_height}] -row_min_width [expr {2 * $channel_width}]
-tapcell \
-  -distance $tap_distance \
-  -tapcell_master $tap_master \
-  -endcap_master $tap_master \
-  -halo_width_x 0 \
-  -halo_width_y 0
 
 # result bus bands
 # The slices keep two horizontal bands of M6 free for the result buses that
@@ -87,13 +76,47 @@ if {[llength $bands] != 2} {
 set layer [[ord::get_db_tech] findLayer $result_bus_layer]
 set die [$block getDieArea]
 set base [expr {int(round($slice_y * $dbu))}]
+set band_boxes {}
 foreach band $bands {
   lassign $band low high
+  lappend band_boxes [list [expr {$base + $low}] [expr {$base + $high}]]
   odb::dbObstruction_create $block $layer [$die xMin] [expr {$base + $low}] [$die xMax] [expr {$base + $high}]
   puts [format "result band %.3f to %.3f um" [expr {double($base + $low) / $dbu}] [expr {double($base + $high) / $dbu}]]
 }
 
-puts [format "outline %.3f x %.3f um, slices %.3f x %.3f um stepping %.3f um, strip %.3f um" \
-  $die_width $die_height $slice_width $slice_height $slice_step [expr {$core_top - $slice_y - $slice_height}]]
+# rows in the north strip, in the centre gap and below the slices
+# Rows in the plain channels are too short to hold logic, so they are cut.
+# The rows below the slices take only the array port buffers.
+cut_rows -halo_width_x 0 -halo_width_y [expr {2 * $row_height}] -row_min_width [expr {2 * $channel_width}]
+
+# The result bands take M6, which the rails of the gap's rows would need to
+# reach the M7 straps, so the gap keeps rows only above, between and below
+# the bands.
+set gap_left [expr {round(($end_margin + ($slice_count / 2 - 1) * $slice_step + $slice_width) * $dbu)}]
+set gap_right [expr {round(($end_margin + ($slice_count / 2) * $slice_step + $centre_shift) * $dbu)}]
+set rail_margin [expr {round($row_height * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $gap_left - $rail_margin || [$box xMax] > $gap_right + $rail_margin} {
+    continue
+  }
+  foreach band $band_boxes {
+    lassign $band low high
+    if {[$box yMax] > $low - $rail_margin && [$box yMin] < $high + $rail_margin} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x 0 \
+  -halo_width_y 0
+
+puts [format "outline %.3f x %.3f um (%.2f:1), slices %.3f x %.3f um stepping %.3f um, centre gap %.3f um, strip %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $slice_width $slice_height $slice_step \
+  [expr {$slice_step + $centre_shift - $slice_width}] [expr {$core_top - $slice_y - $slice_height}]]
 
 write_db $::env(OUT_DB)

@@ -4,8 +4,9 @@ source $::env(COMMON_DIR)/open.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 buffer_ports -inputs -outputs
 
-# array port buffers stay in the rows below the slices, which nothing else uses
 set block [ord::get_db_block]
+
+# array port buffers stay in the rows below the slices, which nothing else uses
 set core [$block getCoreArea]
 set slice_bottom [$core yMax]
 foreach inst [$block getInsts] {

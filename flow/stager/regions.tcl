@@ -173,18 +173,36 @@ dict for {name group} $owner {
   dict set areas $group [expr {[dict get $areas $group] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# The centre group takes the whole height of the strip, which makes it about
-# a tenth shorter than above the column band and shortens the pick loop's
-# wires. Column stages keep their band where the centre leaves it, and those
-# below the centre are placed by timing alone.
+# The centre group fills the gap between the middle slices and the strip
+# above it, so that the pick loop lies in a block of about 50 x 180 um with
+# routes in both directions. In the 25 um strip alone it spread over 320 um
+# and its wires ran along the strip, which the router could not close.
 set upper_bottom [expr {$strip_bottom + $column_band}]
 set full_height [expr {$core_top - $strip_bottom}]
 set upper_height [expr {$core_top - $upper_bottom}]
-set centre_width [expr {[dict get $areas centre] / $full_height / $region_fill}]
-set centre [expr {$die_width / 2}]
+set west_middle [lindex [dict get $slices [expr {$slice_count / 2 - 1}]] 1]
+set east_middle [lindex [dict get $slices [expr {$slice_count / 2}]] 0]
+set gap_bottom [expr {double([$core yMin]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set gap_bottom [expr {max($gap_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+  }
+}
+set gap_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= ($west_middle - 1.0) * $dbu && [$box xMax] <= ($east_middle + 1.0) * $dbu} {
+    set gap_area [expr {$gap_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+}
+set centre_width [expr {max($east_middle - $west_middle, \
+  ([dict get $areas centre] / $region_fill - $gap_area) / $full_height)}]
+set centre [expr {($west_middle + $east_middle) / 2}]
 set centre_left [expr {$centre - $centre_width / 2}]
 set centre_right [expr {$centre + $centre_width / 2}]
-set group [make_region centre [list [list $centre_left $strip_bottom $centre_right $core_top]]]
+set group [make_region centre [list \
+  [list $west_middle $gap_bottom $east_middle $strip_bottom] \
+  [list $centre_left $strip_bottom $centre_right $core_top]]]
 foreach inst [dict get $members centre] {
   $group addInst $inst
 }
@@ -213,7 +231,7 @@ foreach inst [dict get $members west] {
 dict for {group insts} $members {
   puts [format "region %-9s %6d cells %8.1f um2" $group [llength $insts] [dict get $areas $group]]
 }
-puts [format "centre %.1f um wide, west %.1f um wide; %d cells feed several groups and stay free" \
-  $centre_width $west_width [llength [lsearch -all [dict values $claims] shared]]]
+puts [format "centre %.1f um wide over the strip and %.1f um in the gap (%.0f um2 of rows), west %.1f um wide; %d cells feed several groups and stay free" \
+  $centre_width [expr {$east_middle - $west_middle}] $gap_area $west_width [llength [lsearch -all [dict values $claims] shared]]]
 
 write_db $::env(OUT_DB)

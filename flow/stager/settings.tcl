@@ -2,6 +2,7 @@
 set slice_master stager_slice
 set slice_count 8
 set channel_width 10.0
+set centre_gap 48.0
 set end_margin 0.864
 set south_margin 3.0
 set strip_height 26.0

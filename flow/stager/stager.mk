@@ -9,10 +9,10 @@ stager_SDC = constraints/stager.func.sdc
 stager_SHIFT_SDC = constraints/stager.shift.sdc
 stager_FLOORPLAN = 2_1_floorplan 2_2_scan_swap 2_3_pins 2_4_regions 2_5_pdn
 stager_PLACE = 3_1_global_place 3_2_scan_stitch 3_3_place
-stager_CLOCK = 4_1_cts 4_2_repair
+stager_CLOCK = 4_1_cts 4_2_balance 4_3_repair 4_4_shift_hold
 stager_ROUTE = 5_1_global_route 5_2_detail_route
 stager_FINISH = 6_1_fill 6_2_final
-stager_CLOSURE_INPUTS = flow/stager/closure_settings.tcl flow/stager/corners.tcl
+stager_CLOSURE_INPUTS = flow/stager/closure_settings.tcl flow/stager/corners.tcl constraints/stager.shift.sdc
 stager_SCAN_ENABLE = scan_en
 stager_SCAN_OUTPUTS = scan_out
 
@@ -81,3 +81,11 @@ ci-stager: place-stager early-stager
 CI_TARGETS += ci-stager
 
 .PHONY: stager ci-stager picture-stager-strip long-paths-stager gds-stager-full stager-signoff
+
+# bump sites for sign-off's drop analysis, from the top's grid
+power-sources-stager: $(BUILD)/stager/$(lastword $(stager_FLOORPLAN)).odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $(BUILD)/stager/$(lastword $(stager_FLOORPLAN)).def \
+	  --config signoff/stager.toml --pitch 50
+	git diff --exit-code signoff/stager.toml
+
+.PHONY: power-sources-stager

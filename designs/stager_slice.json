@@ -37,7 +37,7 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=bank_conflict", "+test=commit_order", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": null,

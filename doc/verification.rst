@@ -1,12 +1,17 @@
-Scan shift and four-state simulations
-=====================================
+Verification
+============
 
-The routed slice ``stager_slice`` holds six scan chains, stitched by location
-after the first global placement, and every output of the top level
-``stager`` is driven from a register that the core or register ring reset
-clears. Sign-off does not trace the chains and runs the testbench in two
-states, so two short simulations of the project's own cover both. They run in
-the simulator named in ``tools/``.
+The testbench ``tb/stager_tb.sv`` drives the top level ``stager`` at its ports
+and checks every output against the Interface document. The slice
+``stager_slice`` is tested where it stands, as the eight ``u_slice`` instances
+of the top. The sign-off command builds the testbench, measures its coverage
+and the mutants that it catches, and runs it on the slice's netlists.
+
+The routed slice holds six scan chains and the routed top holds 54, and every
+output of the top is driven from a register that the core or register ring
+reset clears. Sign-off does not trace the chains and runs the testbench in two
+states, so short simulations of the project's own cover both. They run in the
+simulator named in ``tools/``.
 
 .. list-table::
    :header-rows: 1
@@ -18,15 +23,49 @@ the simulator named in ``tools/``.
      - Routed netlist of the slice
      - Every chain passes the shifted pattern with its traced length and
        inversion
+   * - ``scan-shift-stager``
+     - Routed netlist of the top, with the routed slice in each ``u_slice``
+     - As for the slice, over all 54 chains
    * - ``four-state-stager``
      - RTL of the top level
      - No control output is unknown after reset, and the testbench passes
-   * - ``scan-shift-bad``
-     - Routed netlist with one chain cut
+   * - ``scan-shift-bad``, ``scan-shift-stager-bad``
+     - Routed netlist of either level with one chain cut
      - The scan shift simulation fails
    * - ``four-state-bad``
      - RTL without the reset of ``credit_return``
      - The four-state simulation fails
+
+Coverage
+--------
+
+The top level takes all eleven runs of ``tb/runs.txt``. The slice takes the
+four that load its skid queue and bank arbiter hardest: ``workload``,
+``bank_conflict``, ``commit_order`` and ``random +seed=3``. Each level must
+reach 90% of its lines and of its branches over its runs. The figures below
+are those of run coverage-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Lines
+     - Branches
+   * - Top
+     - 11
+     - 840 of 844 (99.5%)
+     - 238 of 240 (99.2%)
+   * - Slice
+     - 4
+     - 204 of 204 (100%)
+     - 50 of 50 (100%)
+
+One branch of ``issue_sequencer`` is excluded in the sign-off configuration. It
+moves a block on to its next transpose pass, and at the built depth of 16 a
+block is read in one pass. Two branches of ``reg_ring_node`` are not reached.
+They hold an arriving flit for a cycle when it meets the data flit of a core
+access's response, which only a master with two requests open can cause.
 
 Scan shift
 ----------
@@ -55,18 +94,53 @@ inverts when the count of its flops and inverters is odd.
 All 7,651 flops lie on a chain, and the lengths match those that the scan
 stitch step printed.
 
-The testbench ``tests/scan/scan_shift_tb.sv`` holds ``scan_en`` high, with
-the functional inputs low, and shifts all six chains at once for twice the
-longest chain plus 64 cycles (2,616 cycles) at the shift clock of 100 MHz.
-Each chain is given a lone one, then a lone zero, at a position of its own, so
-that crossed chains show, and then a sequence from a 16-bit LFSR with a seed
-of its own. From cycle ``L`` on, where ``L`` is the chain's traced length,
+At the top, a net that reaches a slice's ``scan_in[c]`` goes on from that
+slice's ``scan_out[c]``, and the slice's chain counts with the length and
+inversion traced in the slice's own netlist. Chain ``c`` of ``u_slice[k]``
+must lie on chain ``6k + c`` of the top, and a slice chain on no chain or on
+two is an error. The lengths below are those of the routed top of run
+stager-09.
+
+.. list-table:: Chains of the routed top
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Output
+   * - ``6k`` to ``6k + 4``
+     - 1,276 each, slice ``k`` alone
+     - as shifted in
+   * - ``6k + 5``
+     - 1,271, slice ``k`` alone
+     - inverted
+   * - 48 to 51
+     - 1,288 each
+     - as shifted in
+   * - 52
+     - 1,284
+     - as shifted in
+   * - 53, on ``reg_clk``
+     - 90
+     - as shifted in
+
+All 6,526 flops of the top lie on chains 48 to 53.
+
+The testbench ``tests/scan/scan_shift_tb.sv`` shifts every chain of a level at
+once, through a wrapper of that level (``tests/scan/scan_dut_stager_slice.sv``
+or ``tests/scan/scan_dut_stager.sv``) that holds ``scan_en`` high, the resets
+asserted and the functional inputs low. At the top, ``clk`` and ``reg_clk``
+take the same shift clock of 100 MHz, since no chain mixes them. The run lasts
+twice the longest chain plus a walk of 64 cycles for up to 31 chains and 128
+for more (2,616 cycles in the slice and 2,704 at the top). In the walk each
+chain is given a lone one, then a lone zero, at a position of its own, so
+that crossed chains show. After it each chain takes a sequence from a 16-bit
+LFSR with a seed of its own. From cycle ``L`` on, where ``L`` is the chain's traced length,
 ``scan_out[c]`` must equal the bit shifted into ``scan_in[c]`` exactly ``L``
 cycles before, inverted where the chain inverts. A difference or an unknown
 value on any chain gives ``BENCH FAIL`` and a failing exit. A chain that is
 cut, shorter, longer or of the other polarity therefore fails.
 
-The netlist runs with the kit's Verilog cell models, without their timing,
+The netlists run with the kit's Verilog cell models, without their timing,
 and with the SRAM model of ``tb/models``. The kit models its cells at RVT
 only, so a copy under ``build/`` takes every cell under its LVT and SLVT
 names. The clock gates pass the clock through their ``SE`` input. In the copy
@@ -88,8 +162,9 @@ run to its end.
    * - Plusargs
      - Content
    * - ``+test=core_reset +seed=1``
-     - Core reset from time zero, then again in mid-traffic and briefly
-       during an open register write
+     - Core reset from time zero, then again in mid-traffic, briefly during
+       an open register write, and in eleven steps of one ``reg_clk`` period
+       across further writes
    * - ``+test=reg_reset +seed=2``
      - Register ring reset in mid-traffic with a core read open
 
@@ -147,6 +222,13 @@ Each check is shown to fail on a faulty input kept in ``tests/cases``.
        expected chains are those of the routed netlist.
      - Chain 2 gives 658 wrong bits of 1,340, the others none.
        ``BENCH FAIL: 1 of 6 chains``
+   * - ``scan-shift-stager-bad``
+     - ``scan_shift_stager_cut_chain.sed`` ties ``SI`` of
+       ``u_credit.pending[3]`` low in a copy of the routed top, the 456th of
+       the 1,288 flops of chain 49. The expected chains are those of the
+       routed netlists.
+     - Chain 49 gives 700 wrong bits of 1,416, the others none.
+       ``BENCH FAIL: 1 of 54 chains``
    * - ``four-state-bad``
      - ``four_state_credit_return_reset.patch`` removes the reset of the
        ``credit_return`` register in a copy of the RTL
@@ -165,12 +247,18 @@ Results
    * - ``scan-shift-stager_slice``
      - Six chains, 1,340 to 1,345 bits compared on each, none wrong
      - 6 s, of which the chain trace takes 3 s
+   * - ``scan-shift-stager``
+     - 54 chains, 1,416 to 2,614 bits compared on each, none wrong
+     - 14 s, of which the chain trace takes 10 s
    * - ``four-state-stager``
-     - 4,679 and 5,229 ``clk`` edges, no unknown output, both runs pass
-     - 7 s
+     - 7,499 and 5,229 ``clk`` edges, no unknown output, both runs pass
+     - 6 s
    * - ``scan-shift-bad``
      - Fails as intended
      - 3 s
+   * - ``scan-shift-stager-bad``
+     - Fails as intended
+     - 5 s
    * - ``four-state-bad``
      - Fails as intended
      - 4 s

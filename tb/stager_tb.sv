@@ -1525,6 +1525,9 @@ module stager_tb;
     longint    response_cycle;
     bit        answered;
     bit        ring_checks_done;
+    int        last_status;
+    longint    reset_cycle;
+    longint    answer_cycle;
 
     auto_tag_first = 0;
     auto_tag_last = 15;
@@ -1619,6 +1622,50 @@ module stager_tb;
     end
     expect_register(CONTROL, 16'h0001, "CONTROL after a write cut by a short core reset");
     wait_reset_flag_clear("reset flag after the short core reset");
+
+    // short core resets swept across an open write
+    // Each step starts on a falling edge of reg_clk, and its write leaves the master 20 ns later. The node
+    // must answer 1 while it sees the reset flag and 0 once the write is done, so the answers fall from 1
+    // to 0 once as the reset moves later. Steps of one reg_clk period meet every state of the handshake.
+    last_status = 1;
+    for (int delay = 5; delay < 110; delay += 10) begin
+      ring_master.step();
+      fork
+        begin
+          ring_master.step();
+          register_access(1'b1, CONTROL, 16'h0000, status, data);
+          answer_cycle = cycle;
+        end
+        begin
+          #(delay * 1ns);
+          reset_cycle = cycle;
+          core_reset_assert();
+          #5ns;
+          core_reset_release();
+        end
+      join
+      $display("core reset %0d ns into a step: status %0d", delay, status);
+      if (status != 0 && status != 1) begin
+        fail($sformatf("write of CONTROL with a core reset %0d ns into its step answered status %0d", delay, status));
+      end else if (delay < 20 && status != 1) begin
+        fail($sformatf("write of CONTROL answered status 0 with a core reset %0d ns before it left", 20 - delay));
+      end else if (answer_cycle < reset_cycle && status != 0) begin
+        fail($sformatf("write of CONTROL answered status %0d before the core reset at cycle %0d", status,
+                       reset_cycle));
+      end else if (status > last_status) begin
+        fail($sformatf("write of CONTROL answered status 1 with a core reset %0d ns into its step, 0 with an earlier one",
+                       delay));
+      end
+      if (status == 0 || status == 1) begin
+        last_status = status;
+      end
+      wait_reset_flag_clear($sformatf("reset flag after a core reset %0d ns into a write", delay));
+      expect_register(CONTROL, 16'h0001, "CONTROL after a write and a core reset");
+    end
+    if (last_status != 0) begin
+      fail("write of CONTROL answered status 1 with the core reset well after the response");
+    end
+
     fork
       random_traffic(60, 3, 1'b1);
     join_none
@@ -2461,6 +2508,7 @@ module stager_tb;
   task automatic test_random();
     bit [15:0] value;
     bit        traffic_done;
+    descriptor bad;
 
     auto_tag_first = 0;
     auto_tag_last = 31;
@@ -2472,7 +2520,7 @@ module stager_tb;
       end
     join_none
     while (!traffic_done) begin
-      case (control_below(4))
+      case (control_below(5))
         0: begin
           set_issue(1'b0);
           tick(control_below(80));
@@ -2483,6 +2531,26 @@ module stager_tb;
           value = 16'(control_below(65536));
           register_write(SCRATCH, value);
           expect_register(SCRATCH, value, "SCRATCH in random traffic");
+        end
+        3: begin
+          // transposed descriptor off a block boundary, dropped among the legal ones
+          bad = new();
+          bad.id = descriptor_count++;
+          bad.tag = 5'(control_below(32));
+          bad.generation = control_below(2) == 1;
+          bad.buffer = control_below(2) == 1;
+          bad.base_row = 8'(control_below(256));
+          bad.row_count = bad.base_row[3:0] == 4'd0 ? 16 * (1 + control_below(15)) + 1 + control_below(15) : 16;
+          bad.transposed = 1'b1;
+          bad.release_flag = control_below(2) == 1;
+          bad.passes = 1 + control_below(4);
+          bad.dropped = 1'b1;
+          encode(bad);
+          offer(bad);
+          wait_accepted(bad);
+          tick(30);
+          expect_register(STATUS, BAD_DESCRIPTOR, "transposed descriptor off a block boundary in random traffic");
+          register_write(STATUS, BAD_DESCRIPTOR);
         end
         default: tick(control_below(200));
       endcase

@@ -4,7 +4,7 @@ SCAN_DIR = $(BUILD)/stager_slice/scan
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODEL_DIR)/empty.v
 SCAN_MODELS = $(SCAN_DIR)/cells.v tb/models/fakeram_256x64.sv
-SCAN_BENCH = tests/scan/scan_shift_tb.sv
+SCAN_BENCH = tests/scan/scan_dut_stager_slice.sv tests/scan/scan_shift_tb.sv
 
 $(SCAN_NETLIST):
 	$(MAKE) final-stager_slice
@@ -39,6 +39,38 @@ scan-shift-bad: $(SCAN_DIR)/cells.v $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/cut_
 	  SCAN_FILES="$(SCAN_MODELS) $(SCAN_DIR)/cut_chain.v $(SCAN_BENCH)" $(SCAN_SHIFT_RUN)
 	grep -q "^BENCH FAIL" $(SCAN_DIR)/cut_chain/sim.log
 
+# scan shift through every chain of the routed top, with the routed slice in
+# each u_slice and the slices' chains traced in the slice's own netlist
+TOP_SCAN_NETLIST = $(BUILD)/stager/6_2_final.v
+TOP_SCAN_DIR = $(BUILD)/stager/scan
+TOP_SCAN_CHAINS = 54
+TOP_SCAN_FILES = $(SCAN_MODELS) $(SCAN_NETLIST)
+TOP_SCAN_BENCH = tests/scan/scan_dut_stager.sv tests/scan/scan_shift_tb.sv
+
+$(TOP_SCAN_NETLIST):
+	$(MAKE) final-stager
+
+$(TOP_SCAN_DIR)/scan_chains.svh: $(TOP_SCAN_NETLIST) $(SCAN_NETLIST) tests/scan/scan_chains.py
+	mkdir -p $(@D)
+	python3 tests/scan/scan_chains.py $(TOP_SCAN_NETLIST) --chains $(TOP_SCAN_CHAINS) \
+	  --block stager_slice:$(SCAN_NETLIST):6 --include $@ | tee $(TOP_SCAN_DIR)/chains.txt
+
+scan-shift-stager: $(SCAN_DIR)/cells.v $(TOP_SCAN_DIR)/scan_chains.svh
+	env SCAN_RUN_DIR=$(TOP_SCAN_DIR)/routed SCAN_INCLUDE_DIR=$(TOP_SCAN_DIR) \
+	  SCAN_FILES="$(TOP_SCAN_FILES) $(TOP_SCAN_NETLIST) $(TOP_SCAN_BENCH)" $(SCAN_SHIFT_RUN)
+
+# the bad case, a copy of the top's netlist with one of its own chains cut,
+# must fail against the chains of the routed netlist
+$(TOP_SCAN_DIR)/cut_chain.v: $(TOP_SCAN_NETLIST) tests/cases/scan_shift_stager_cut_chain.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/scan_shift_stager_cut_chain.sed $(TOP_SCAN_NETLIST) > $@
+	! cmp -s $(TOP_SCAN_NETLIST) $@
+
+scan-shift-stager-bad: $(SCAN_DIR)/cells.v $(TOP_SCAN_DIR)/scan_chains.svh $(TOP_SCAN_DIR)/cut_chain.v
+	! env SCAN_RUN_DIR=$(TOP_SCAN_DIR)/cut_chain SCAN_INCLUDE_DIR=$(TOP_SCAN_DIR) \
+	  SCAN_FILES="$(TOP_SCAN_FILES) $(TOP_SCAN_DIR)/cut_chain.v $(TOP_SCAN_BENCH)" $(SCAN_SHIFT_RUN)
+	grep -q "^BENCH FAIL" $(TOP_SCAN_DIR)/cut_chain/sim.log
+
 # four-state runs of the top level from unknown registers
 FOUR_STATE_DIR = $(BUILD)/four_state
 FOUR_STATE_RUNS = core_reset:1 reg_reset:2
@@ -63,5 +95,5 @@ four-state-bad:
 	! $(call four_state_runs,$(FOUR_STATE_DIR)/no_credit_reset,$(addprefix $(FOUR_STATE_DIR)/no_credit_reset/,$(DESIGN_RTL)) $(FOUR_STATE_BENCH))
 	grep -q "^FOUR STATE FAIL" $(FOUR_STATE_DIR)/no_credit_reset/*.log
 
-.PHONY: scan-shift-stager_slice scan-shift-bad four-state-stager four-state-bad
+.PHONY: scan-shift-stager_slice scan-shift-bad scan-shift-stager scan-shift-stager-bad four-state-stager four-state-bad
 CI_TARGETS += four-state-stager four-state-bad

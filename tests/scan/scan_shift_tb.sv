@@ -4,7 +4,8 @@ module scan_shift_tb;
 
   `include "scan_chains.svh"
 
-  localparam int WALK_CYCLES = 64;
+  // a place of its own for every chain in each half of the walk
+  localparam int WALK_CYCLES = 64 * ((CHAINS + 32) / 32);
 
   function automatic int longest();
     int length = 0;
@@ -18,27 +19,11 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
-  // functional inputs held quiet, reset asserted
-  stager_slice dut (
+  // the level's own wrapper holds its functional inputs quiet
+  scan_dut dut (
     .clk(clk),
-    .rst_n(1'b0),
-    .scan_en(1'b1),
     .scan_in(scan_in),
-    .scan_out(scan_out),
-    .wr_valid(1'b0),
-    .wr_data(64'd0),
-    .wr_buffer(1'b0),
-    .wr_row(8'd0),
-    .wr_bank(2'd0),
-    .rd_valid(1'b0),
-    .rd_buffer(1'b0),
-    .rd_row(8'd0),
-    .rd_transposed(1'b0),
-    .rd_pass(1'b0),
-    .commit_count(),
-    .skid_half(),
-    .array_valid(),
-    .array_data()
+    .scan_out(scan_out)
   );
 
   bit sent [CHAINS][CYCLES];

@@ -69,6 +69,7 @@ CI_TARGETS = ci-slice
 -include checks.mk
 -include model/model.mk
 include tests/tests.mk
+-include project.mk
 
 # a step's script is its name without the number: 2_3_macros runs macros.tcl;
 # the fourth argument names further scripts that the steps source

@@ -412,9 +412,13 @@ A request to a node register is answered in the slots of the request: the
 response leaves with the one-cycle delay of a passed flit. A request to a core register opens a request and
 acknowledge handshake with the core domain through two-flop synchronizers,
 and its slots leave empty. The response is sent when the handshake closes,
-in the first two cycles in which no flit arrives. A further request for the
-node while a core access is open is answered in its own slots with status
-busy.
+starting in the first cycle in which no flit arrives. A further request for
+the node while a core access is open is answered with status busy. Such a
+request can only come from a master that breaks the one-request rule, and
+its busy answer leaves in its own slots unless the core access's data flit
+takes the cycle after an idle one. The flit that arrives in that cycle then
+waits one cycle in a hold register, and the flits behind it follow one cycle
+late until the next idle cycle.
 
 Registers
 ~~~~~~~~~

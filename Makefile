@@ -246,5 +246,12 @@ slice: place-stager_slice picture-stager_slice
 # the slice to GDS, its views and a whole sign-off run
 slice-signoff: signoff-stager_slice picture-routed-stager_slice
 
-.PHONY: FORCE ci ci-slice slice slice-signoff check-floorplan-bad
+# every level from the RTL to GDS and its whole sign-off, one level at a
+# time, then the project's own checks of the routed design
+signoff:
+	$(MAKE) slice-signoff
+	$(MAKE) stager-signoff
+	$(MAKE) project-checks scan-shift-stager_slice scan-shift-stager histograms-stager_slice histograms-stager
+
+.PHONY: FORCE ci ci-slice slice slice-signoff check-floorplan-bad signoff
 FORCE:

@@ -488,26 +488,23 @@ Top
 
 The slices stand in one row along the south edge, 3 um above it, which leaves
 room for the short jogs from slice pins to the top's array pins. A strip along
-the north edge holds the port registers, the column stages and the west-end
-logic, and a gap between slices 3 and 4 holds the central issue control under
-the strip. The plain channels between the other slices hold no logic.
+the north edge holds all top logic, and the channels between the slices hold
+no logic.
 
-The first estimate put all top logic in the strip. The eight slices of
-126 um take 1,008 um, and a margin of 1 um at each end and seven channels of
-width ``c`` give a width of 1,010 + 7c um. At 6:1 the height is a sixth of
-that, and a strip of 26 um with channels of 10 um gave 1,080 x 180 um. The
-estimate of about 2,900 um² of top cells did not hold once the issue control
-took the 64-pair age matrix and the two-generation scoreboard. Synthesis gives
-about 4,800 um² for that block alone, which the strip could hold only as a
-band 320 um long and 25 um high. Every wire of the pick loop then ran along
-the strip, the loop missed by 25 ps at SS, and detailed routing did not close
-on the horizontal layers at the centre (runs stager-05 to stager-09).
-
-The central block therefore stands in a gap of 48.4 um between the middle
-slices, where it has routes in both directions, and in the strip above it.
-The M6 result bands cross the gap at the slices' heights, and the gap's rows
-would reach the M7 straps only through M6, so the gap has rows above, between
-and below the bands (4,416 um² of rows). The other channels stay at 10.4 um.
+The first estimate put about 2,900 um² of cells in a strip of 26 um. The
+eight slices of 126 um take 1,008 um, and a margin of 1 um at each end and
+seven channels of width ``c`` give a width of 1,010 + 7c um. At 6:1 the height
+is a sixth of that, and a strip of 26 um with channels of 10 um gave
+1,080 x 180 um. That estimate did not hold once the issue control took the
+64-pair age matrix and the two-generation scoreboard. Synthesis gives about
+4,800 um² for that block alone, which a 25 um strip could hold only as a band
+320 um long. Every wire of the pick loop then ran along the strip, the loop
+missed by 25 ps at SS, and detailed routing did not close on the horizontal
+layers (runs stager-05 to stager-09). A gap of 48 um between the middle
+slices, tried next, could not be wired, since the result bands left only the
+upright layers between its rows (stager-10 to stager-12). The strip is
+therefore 39.1 um tall, which holds the central block in a region of about
+225 x 39 um at a fill of 0.55 (stager-13 onwards).
 
 .. list-table::
    :header-rows: 1
@@ -518,26 +515,30 @@ and below the bands (4,416 um² of rows). The other channels stay at 10.4 um.
      - 130.0 x 155.5
    * - Slice step, on the 0.432 um grid of sites and M5 tracks
      - 140.4
-   * - Plain channel
+   * - Channel
      - 10.4
-   * - Centre gap between slices 3 and 4
-     - 48.4
+   * - Slice row above the south edge, on the M6 pitch
+     - 3.008
    * - Strip
-     - 25.1
+     - 39.1
    * - Outline
-     - 1,152.6 x 185.0 (6.23:1)
+     - 1,115.0 x 198.7 (5.61:1)
+
+The outline is the 6:1 of the requirement as nearly as the row of slices,
+the 12 um limit on plain channels and a strip that can be wired allow. A
+strip that keeps 6:1 exactly would be 26 um tall.
 
 Each slice column has its ring port registers and its column stage directly
 above the slice, and ring data pins ``[64k+63:64k]`` lie above slice ``k``.
-The scoreboard, sequencer, tag FIFO and credit counters sit in the centre gap
-and in the strip above it, below the header pins. The descriptor, credit,
-register ring and scan logic sit at the west end, with their pipeline
-registers placed by timing on the way to the centre.
+The scoreboard, sequencer, tag FIFO and credit counters sit at the centre of
+the strip below the header pins, between the columns of slices 3 and 4. The
+descriptor, credit, register ring and scan logic sit at the west end, with
+their pipeline registers placed by timing on the way to the centre.
 
 The west edge carries 219 pins (descriptors, credits, release reports,
 register ring, ``reg_clk``, ``reg_rst_n`` and the scan ports). Slice 0 stands
-1 um from the west edge, so these pins must lie within the strip's 26 um. On
-M4 and M6 that height holds 541 and 406 tracks, one pin in four tracks.
+1 um from the west edge, so these pins must lie within the strip's 39 um. On
+M4 and M6 that height holds about 810 and 610 tracks, one pin in six tracks.
 
 Routing uses M1 to M7, and M8 and M9 carry power. The M6 bands continue at the
 slices' heights across the whole width, through the channels and the
@@ -562,9 +563,8 @@ mean of each half's taps, and so on down to the column centres. The halves
 are mirror images, so all taps are balanced without padding. Each tap drives
 the slice's clock pin and a local tree for the port registers and column
 stage above it, so the ring port registers along the die stay within the
-port skew limit. The central block takes its clock from the taps of slices 3
-and 4, each register from the nearer one, and the west units from the west
-tap.
+port skew limit. The central block, with about 5,000 registers, has a tap
+of its own beside the root, and the west units take the west tap.
 
 The top's tree is balanced against the clock latency in the slice's timing
 view, so that the slice's registers and the column registers above it see the

@@ -20,3 +20,11 @@ stager-07,stager,05e0fa0 with working-copy RTL,place (trial global route),-117.1
 stager-08,stager,05e0fa0 with working-copy RTL,global route,-69.3,-10109.6,9.6,3,,7660,57243,trunk of BUFx16f to one tap a slice column; shallow tap trees balanced by measured latency; slice pins a trunk stage ahead; 2736 and 939 hold buffers; clock nets without wide rules
 stager-09,stager,05e0fa0 with working-copy RTL,route (extracted),-37.4,-769.8,10.6,,4950,7660,57243,detailed routing does not close: shorts and end-of-line faults on M2 M4 M6 at the centre and 130 ring data pins walled in; ECO not run
 stager-signoff-1,stager,layout of stager-09,signoff (timing and layout groups),-25.3,-244.9,-52.5,,5989,7583,57243,whole run stopped by the memory limit; FAIL routing (5989 violations and 1 open) parasitics slack (setup func SS; hold shift at the slices' scan inputs) electrical; structure and crossings pass after the constraint and allow fixes
+stager-10,stager,5397873 (working copy at its run),route (extracted),-2.5,-19.3,-13.4,0,297,7724,59387,issue control in a 48.4 um gap between slices 3 and 4; placement +46.3 ps and no overflow; central clock tap balanced on placement estimates; routed port registers 45 to 73 ps early at SS
+stager-11,stager,5397873 with slices on the M6 pitch and the routed-layout step (working copy),route (extracted),29.9,0.0,13.8,0,331,7813,60687,clock centred by taking three pads off the central tap; 14683 SLVT cells back to LVT (9.8% SLVT); 6708 hold buffers; 331 router violations in the lowest rows of the gap
+stager-12,stager,5397873 with region fill and placement density 0.5 and hold buffers from the kit (working copy),global route,39.9,0.0,10.1,0,,,,the gap's lower rows reach the block only through the result bands (3000 upright tracks; 1392 and 2948 nets leave the lower and middle rows); 0.5% of the die over capacity; stopped in detailed routing
+stager-13,stager,5397873 with a 40 um strip and no gap (working copy),route,,,,0,856,,,strip 39.1 um tall and plain 10.4 um channels; outline 5.61:1; global route 0.2% over capacity; 190 of the faults at the slices' pins and the rest beside a column of power-grid via stacks
+stager-14,stager,as stager-13 with two-cut via stacks from the rails to M7 (working copy),route,,,,0,414,,,narrower via stacks halve the router's faults; the slice pins' faults remain; the slice's abstract draws each pin edge as one obstruction
+stager-15,stager,as stager-14 with the slice's pin edges redrawn (working copy),route (extracted),40.6,0.0,11.6,0,35,,51681,detailed routing closed; 35 off-grid header pins in the routed-layout step's route; sign-off of timing: setup and hold met in both modes; 15 slew pins over 150 ps
+stager-16,stager,as stager-15 with header pins on the M5 tracks (working copy),route (extracted),44.1,0.0,11.3,0,1324,,,region fill 0.55 crowded the centre; 264 violations after detailed routing and 1324 after the routed-layout step
+stager-17,stager,as stager-16 with region fill and placement density 0.45 (working copy),route (extracted),34.0,0.0,10.3,0,0,,53995,detailed routing clean; the routed-layout step routes every net again when its own route leaves faults (159 to 0); one slew pin at 152.1 ps in the flow's report

@@ -13,11 +13,28 @@ set balance_step 12.0
 set balance_rounds 12
 
 # repair after the tree, at the slow and fast corners
-set slew_margin 20
+set slew_margin 35
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 10
 set shift_hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Hold repair may take the kit's hold buffers, which give several times the
+# delay of a BUFx2 for less area; every ring data input needs about 50 ps at
+# FF, which cost over 6,000 BUFx2 and BUFx4. The other repairs keep them barred.
+proc repair_hold {margin} {
+  global hold_cells hold_buffer_percent
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_cells
+}
+
+# routed layout: clock centring, Vt recovery
+set clock_eco_steps 6
+set vt_recovery_slack 60
+set vt_recovery_floor 15
+set vt_recovery_rounds 10
 
 # routing
 set route_time_limit 2400

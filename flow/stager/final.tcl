@@ -13,7 +13,17 @@ proc worst {side corner} {
   with_output_to_variable text {
     report_checks -path_delay $side -scenes $corner -format slack_only -digits 1
   }
-  return [lindex $text end]
+  set slacks [regexp -all -inline -line {^\S.*\s(-?[0-9.]+)$} $text]
+  set worst ""
+  foreach {line slack} $slacks {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no slack for $side at $corner"
+  }
+  return $worst
 }
 set report [open $::env(REPORT_DIR)/6_2_final.rpt w]
 puts $report [format "setup slow %s, hold slow %s, hold fast %s" [worst max slow] [worst min slow] [worst min fast]]

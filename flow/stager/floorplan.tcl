@@ -21,11 +21,12 @@ set slice_height [expr {double([$master getHeight]) / $dbu}]
 
 # outline: one row of slices over the south margin, the strip above
 # Slices step on 0.432 um, the common multiple of the site width and the M5
-# pitch, so that every copy has its pins on the same tracks, and stand on the
-# row grid.
+# pitch, so that every copy has its pins on the same tracks. They stand on
+# the M6 pitch, so that their own M6 tracks and result bands line up with
+# the top's.
 set slice_step [expr {ceil(($slice_width + $channel_width) / $slice_step_grid) * $slice_step_grid}]
 set centre_shift [expr {ceil(($centre_gap - $channel_width) / $slice_step_grid) * $slice_step_grid}]
-set slice_y [expr {ceil($south_margin / $row_height) * $row_height}]
+set slice_y [expr {ceil($south_margin / $slice_y_grid) * $slice_y_grid}]
 set row_width [expr {($slice_count - 1) * $slice_step + $centre_shift + $slice_width}]
 set die_width [expr {ceil((2 * $end_margin + $row_width) / $slice_step_grid) * $slice_step_grid}]
 set die_height [expr {ceil(($slice_y + $slice_height + $strip_height) / $row_height) * $row_height}]

@@ -20,7 +20,7 @@ add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing $m8_strap_spa
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
   -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

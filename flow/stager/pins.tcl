@@ -55,8 +55,14 @@ set header_pins {clk rst_n ring_valid}
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend header_pins "ring_header\[$bit\]"
 }
+# The first pin stands on an M5 track, and the pitch is a whole number of
+# tracks, so that every pin is on one.
 set span [expr {$header_pin_pitch * ([llength $header_pins] - 1)}]
-set x [expr {round(($die_width - $span) / 2 / $header_pin_pitch) * $header_pin_pitch}]
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
+lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr {double($track_origin) / $dbu}]
+set track_step [expr {double($track_step) / $dbu}]
+set x [expr {$track_origin + round((($die_width - $span) / 2 - $track_origin) / $track_step) * $track_step}]
 foreach name $header_pins {
   place_pin -pin_name $name -layer $pin_layer -location [list $x [expr {$die_height - $pin_depth / 2}]] -pin_size $pin_size
   set x [expr {$x + $header_pin_pitch}]

@@ -200,9 +200,11 @@ set centre_width [expr {max($east_middle - $west_middle, \
 set centre [expr {($west_middle + $east_middle) / 2}]
 set centre_left [expr {$centre - $centre_width / 2}]
 set centre_right [expr {$centre + $centre_width / 2}]
-set group [make_region centre [list \
-  [list $west_middle $gap_bottom $east_middle $strip_bottom] \
-  [list $centre_left $strip_bottom $centre_right $core_top]]]
+set centre_boxes [list [list $centre_left $strip_bottom $centre_right $core_top]]
+if {$gap_area > 0} {
+  lappend centre_boxes [list $west_middle $gap_bottom $east_middle $strip_bottom]
+}
+set group [make_region centre $centre_boxes]
 foreach inst [dict get $members centre] {
   $group addInst $inst
 }

@@ -9,7 +9,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin -case_ports
 set_case_analysis 0 [get_ports $scan_enable_port]
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

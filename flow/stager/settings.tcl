@@ -2,11 +2,12 @@
 set slice_master stager_slice
 set slice_count 8
 set channel_width 10.0
-set centre_gap 48.0
+set centre_gap 10.0
 set end_margin 0.864
 set south_margin 3.0
-set strip_height 26.0
+set strip_height 40.0
 set slice_step_grid 0.432
+set slice_y_grid 0.064
 set row_height 0.27
 
 # routing
@@ -36,7 +37,7 @@ set synchronizer_first_stage {*sync.stage1*}
 
 # placement regions
 set column_band 4.0
-set region_fill 0.6
+set region_fill 0.45
 set centre_groups {u_control u_credit u_ingress u_core_reset_sync}
 set west_groups {u_ring_node u_registers}
 set free_registers {u_column*.commit_count* u_column*.skid_half* u_registers.issue_enable*}
@@ -53,4 +54,4 @@ set m9_strap_spacing 23.4
 set bump_pitch 50.0
 
 # placement
-set place_density 0.6
+set place_density 0.45

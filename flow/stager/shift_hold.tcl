@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)/corners.tcl
 
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $shift_hold_margin
 
 detailed_placement
 check_placement -verbose

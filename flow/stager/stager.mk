@@ -10,7 +10,7 @@ stager_SHIFT_SDC = constraints/stager.shift.sdc
 stager_FLOORPLAN = 2_1_floorplan 2_2_scan_swap 2_3_pins 2_4_regions 2_5_pdn
 stager_PLACE = 3_1_global_place 3_2_scan_stitch 3_3_place
 stager_CLOCK = 4_1_cts 4_2_balance 4_3_repair 4_4_shift_hold
-stager_ROUTE = 5_1_global_route 5_2_detail_route
+stager_ROUTE = 5_1_global_route 5_2_detail_route 5_3_eco
 stager_FINISH = 6_1_fill 6_2_final
 stager_CLOSURE_INPUTS = flow/stager/closure_settings.tcl flow/stager/corners.tcl constraints/stager.shift.sdc
 stager_SCAN_ENABLE = scan_en
@@ -32,6 +32,16 @@ $(addprefix $(BUILD)/stager/stand_in/,$(notdir $(STAGER_SLICE_VIEWS))) &: flow/s
 $(BUILD)/stager/slice_views/%: FORCE $(if $(findstring stand_in,$(STAGER_SLICE_SOURCE)),$(STAGER_SLICE_SOURCE)/%)
 	mkdir -p $(@D)
 	cmp -s $(STAGER_SLICE_SOURCE)/$* $@ || cp $(STAGER_SLICE_SOURCE)/$* $@
+
+# The partition's abstract covers each pin edge with one M5 obstruction, pins
+# included, which the top's wires into the pins then break. Those bands are
+# drawn again from the partition's exact shapes.
+STAGER_SLICE_EXACT_LEF = $(wildcard $(STAGER_SLICE_SOURCE)/stager_slice_exact.lef)
+$(BUILD)/stager/slice_views/stager_slice.lef: FORCE scripts/abstract_pins.py $(if $(findstring stand_in,$(STAGER_SLICE_SOURCE)),$(STAGER_SLICE_SOURCE)/stager_slice.lef)
+	mkdir -p $(@D)
+	$(if $(STAGER_SLICE_EXACT_LEF),python3 scripts/abstract_pins.py --abstract $(STAGER_SLICE_SOURCE)/stager_slice.lef \
+	  --exact $(STAGER_SLICE_EXACT_LEF) --macro stager_slice --layer M5 --out $@.new,cp $(STAGER_SLICE_SOURCE)/stager_slice.lef $@.new)
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 STAGER_TARGETS = $(BUILD)/stager/% synth-stager floorplan-stager place-stager checks-stager equiv-stager \
   early-stager check-floorplan-stager picture-stager picture-stager-strip long-paths-stager \

@@ -4,8 +4,11 @@ set_thread_count $::env(THREADS)
 
 read_db $::env(IN_DB)
 
+# the abstract, and a copy with every shape as drawn, from which the top
+# redraws the pin edges
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef $::env(OUT_VIEW)
+  write_abstract_lef -bloat_factor 0 [file rootname $::env(OUT_VIEW)]_exact.lef
   exit
 }
 

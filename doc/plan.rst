@@ -877,6 +877,41 @@ against about 1,131 cells that 3% of the slice's instances allow (run
 slice-09). The base flow therefore keeps a hold margin of 5 ps, and a slew
 target of 120 ps would leave the ECO less to do.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d519e33, the last that changed a file under
+``rtl/``. The first full pass through layout, sign-off, flat timing and
+coverage called for no further change of the RTL. One mismatch between the
+ring node and the Interface document, the timing of a busy answer that only a
+master with two requests open can draw, was settled in the document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Synthesized area (um²)
+     - Outline at 52% starting utilization
+     - Outline as built
+   * - ``stager_slice``
+     - 28,000
+     - 10,071, SRAMs included
+     - 127.0 x 152.5 um (1:1.2)
+     - 130.0 x 155.5 um
+   * - ``stager``
+     - 37,650
+     - 5,001 of its own, 100,115 with the slices' views
+     - 1,074.8 x 179.1 um (6:1)
+     - 1,115.0 x 198.7 um
+
+The synthesized areas are those of synthesis for the slow corner, before
+scan, the clock tree and repair. The top's area with the slices counts each
+slice by the area of its timing view (11,889 um²), not by its outline. The
+top as built is set by the row of eight slice outlines and the seven
+channels, 1,113 um together, and by the strip that the central block needs
+(Floorplan, Top). Coverage joins continuous integration from the freeze.
+
 Verification
 ------------
 

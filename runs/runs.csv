@@ -28,3 +28,4 @@ stager-14,stager,as stager-13 with two-cut via stacks from the rails to M7 (work
 stager-15,stager,as stager-14 with the slice's pin edges redrawn (working copy),route (extracted),40.6,0.0,11.6,0,35,,51681,detailed routing closed; 35 off-grid header pins in the routed-layout step's route; sign-off of timing: setup and hold met in both modes; 15 slew pins over 150 ps
 stager-16,stager,as stager-15 with header pins on the M5 tracks (working copy),route (extracted),44.1,0.0,11.3,0,1324,,,region fill 0.55 crowded the centre; 264 violations after detailed routing and 1324 after the routed-layout step
 stager-17,stager,as stager-16 with region fill and placement density 0.45 (working copy),route (extracted),34.0,0.0,10.3,0,0,,53995,detailed routing clean; the routed-layout step routes every net again when its own route leaves faults (159 to 0); one slew pin at 152.1 ps in the flow's report
+stager-18,stager,2e5001b with up to eight reroute seeds in the routed-layout step (working copy),route (extracted),30.6,0.0,8.7,0,0,,54113,slew margin 35%; two pads off the central tap; 13244 SLVT cells to LVT; seed 7 of the full reroute closed the route

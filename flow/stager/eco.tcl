@@ -280,13 +280,14 @@ dict for {name flag} $touched {
 puts "eco: $rerouted nets to route again, [dict size $touched] touched, $violations named in the router's violations"
 
 global_route -end_incremental
-proc route_violations {} {
+proc route_violations {{seed 0}} {
   global max_routing_layer route_time_limit
   detailed_route \
     -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
     -bottom_routing_layer M1 \
     -top_routing_layer $max_routing_layer \
     -droute_time_limit $route_time_limit \
+    -or_seed $seed \
     -verbose 1
   set file [open $::env(REPORT_DIR)/5_3_eco_drc.rpt]
   set count [regexp -all -line {^violation type} [read $file]]
@@ -297,16 +298,31 @@ set violations [route_violations]
 puts "eco: $violations violations after routing the touched nets"
 
 # Where the new wires cannot find room among the old ones, every signal net
-# is routed again on its global route, which the first detailed route of
-# this layout closed.
-if {$violations > 0} {
+# is routed again on its global route, with another seed of the router's
+# choices for as long as faults are left.
+proc route_again {seed} {
+  global block
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set violations [route_violations]
-  puts "eco: $violations violations after routing every net again"
+  set violations [route_violations $seed]
+  puts "eco: $violations violations after routing every net again with seed $seed"
+  return $violations
+}
+set reroute_seeds 8
+set best_seed ""
+set best $violations
+for {set seed 0} {$violations > 0 && $seed < $reroute_seeds} {incr seed} {
+  set violations [route_again $seed]
+  if {$violations < $best} {
+    set best $violations
+    set best_seed $seed
+  }
+}
+if {$violations > $best} {
+  set violations [route_again $best_seed]
 }
 check_antennas -report_file $::env(REPORT_DIR)/5_3_antennas.rpt
 global_connect

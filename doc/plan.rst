@@ -874,8 +874,12 @@ so that the endpoints and nets that the ECO must mend stay within its 3%. The
 first routed slice has 8 endpoints that a 10 ps hold uncertainty would put
 into violation at FF and 274 data nets between 100 ps and 150 ps at SS,
 against about 1,131 cells that 3% of the slice's instances allow (run
-slice-09). The base flow therefore keeps a hold margin of 5 ps, and a slew
-target of 120 ps would leave the ECO less to do.
+slice-09). The routed top has no endpoint that a 10 ps hold uncertainty would
+put into violation and 26 data nets over 100 ps, against about 1,600 cells
+(run stager-18). Both levels therefore keep a hold margin of 5 ps. The top's
+repairs aim at 97.5 ps (a slew margin of 35%), which the sign-off of its
+timing called for at 150 ps already (run stager-15); the slice keeps its
+120 ps, since its layout is signed off.
 
 RTL freeze
 ----------

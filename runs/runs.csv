@@ -29,3 +29,5 @@ stager-15,stager,as stager-14 with the slice's pin edges redrawn (working copy),
 stager-16,stager,as stager-15 with header pins on the M5 tracks (working copy),route (extracted),44.1,0.0,11.3,0,1324,,,region fill 0.55 crowded the centre; 264 violations after detailed routing and 1324 after the routed-layout step
 stager-17,stager,as stager-16 with region fill and placement density 0.45 (working copy),route (extracted),34.0,0.0,10.3,0,0,,53995,detailed routing clean; the routed-layout step routes every net again when its own route leaves faults (159 to 0); one slew pin at 152.1 ps in the flow's report
 stager-18,stager,2e5001b with up to eight reroute seeds in the routed-layout step (working copy),route (extracted),30.6,0.0,8.7,0,0,,54113,slew margin 35%; two pads off the central tap; 13244 SLVT cells to LVT; seed 7 of the full reroute closed the route
+slice-signoff-3,stager_slice,layout of slice-09 with the four-run slice bench,signoff,136.6,0.0,1.8,,0,6385,37728,SIGNOFF PASS in 87 minutes; coverage 100% of lines and branches; gatesim of four runs; survivor 13 in the skid queue's reset count
+project-1,both,layout of stager-18 and slice-09,project checks,30.6,,2.7,,,,,flat timing between registers PASS; clock arrival across levels FAIL (slices 73 to 100 ps later than the top's registers; global skew 112.6 to 171.0 ps against 100); SLVT and floorplan PASS; scan shift of both levels PASS

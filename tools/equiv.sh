@@ -10,6 +10,7 @@ mkdir -p "$work/in"
 lib_args=()
 lib_list=""
 for lib in $LIB_FILES; do
+  lib=$(realpath "$lib")
   lib_args+=(--lib "$lib")
   lib_list+="'$lib', "
 done
@@ -35,7 +36,8 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$(printf "'%s', " ${EQUIV_CLOCKS:-clk} | sed 's/, $//')]
+$([ $(echo ${EQUIV_CLOCKS:-clk} | wc -w) -gt 1 ] && echo 'control_rule: off')
 hints: ['in/stages']
 constants: {$SCAN_ENABLE: 0}
 budget_wall_s: $EQUIV_BUDGET

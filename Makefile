@@ -130,7 +130,7 @@ checks-$(1): $(BUILD)/$(1)/$(lastword $($(1)_PLACE)).odb
 equiv-$(1): $(BUILD)/$(1)/$(lastword $($(1)_PLACE)).odb
 	env EQUIV_DIR=$(BUILD)/$(1)/equiv DESIGN_TOP=$$($(1)_TOP) RTL_FILES="$$($(1)_RTL)" \
 	  NETLIST=$(BUILD)/$(1)/$(lastword $($(1)_PLACE)).v STAGES_DIR=$(BUILD)/$(1)/synth/stages \
-	  SCAN_ENABLE=$$($(1)_SCAN_ENABLE) SCAN_OUTPUTS="$$($(1)_SCAN_OUTPUTS)" EQUIV_BUDGET=$(EQUIV_BUDGET) \
+	  SCAN_ENABLE=$$($(1)_SCAN_ENABLE) SCAN_OUTPUTS="$$($(1)_SCAN_OUTPUTS)" EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_CLOCKS="$$($(1)_CLOCKS)" \
 	  $(EQUIV_RUN) 2>&1 | tee $(BUILD)/$(1)/logs/equiv.log
 
 early-$(1): $(BUILD)/$(1)/$(lastword $($(1)_PLACE)).odb

@@ -175,3 +175,13 @@ reason = "asynchronous core reset pin, taken in by u_core_reset_sync alone"
 scheme = "reset"
 from = ["reg_rst_n"]
 reason = "asynchronous register ring reset pin, taken in by the ring node's u_reset_sync alone"
+
+# The synthesized netlist names each bit of the scoreboard's and the age
+# matrix's arrays by all its indices (count_q[entry][generation][bit]),
+# where the RTL reader flattens the outer ones (count_q[31][20]), so none of
+# these 4,178 registers finds its partner by name. The final netlist is
+# proved equal to the synthesized one (equiv), and the placed one to the RTL
+# by the project's own proof (make equiv-stager).
+[[retimed]]
+registers = ["u_control.u_scoreboard.*"]
+reason = "the scoreboard's and age matrix's array registers are named by all their indices in the netlists and flattened in the RTL reader, so they cannot be paired by name; equiv proves the final netlist equal to the synthesized one"

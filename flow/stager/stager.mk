@@ -15,6 +15,7 @@ stager_FINISH = 6_1_fill 6_2_final
 stager_CLOSURE_INPUTS = flow/stager/closure_settings.tcl flow/stager/corners.tcl constraints/stager.shift.sdc
 stager_SCAN_ENABLE = scan_en
 stager_SCAN_OUTPUTS = scan_out
+stager_CLOCKS = clk reg_clk
 
 # slice views: the partition's own once it has written them, else a stand-in
 # of the planned size and pins; the top and its sign-off read them from one

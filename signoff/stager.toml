@@ -95,7 +95,6 @@ sources.VDD = [
   ["M9", 988.364, 25.0], ["M9", 988.364, 75.0], ["M9", 988.364, 125.0], ["M9", 988.364, 175.0],
   ["M9", 1038.364, 25.0], ["M9", 1038.364, 75.0], ["M9", 1038.364, 125.0], ["M9", 1038.364, 175.0],
   ["M9", 1088.364, 25.0], ["M9", 1088.364, 75.0], ["M9", 1088.364, 125.0], ["M9", 1088.364, 175.0],
-  ["M9", 1138.364, 25.0], ["M9", 1138.364, 75.0], ["M9", 1138.364, 125.0], ["M9", 1138.364, 175.0],
 ]
 sources.VSS = [
   ["M9", 13.364, 25.0], ["M9", 13.364, 75.0], ["M9", 13.364, 125.0], ["M9", 13.364, 175.0],

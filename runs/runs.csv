@@ -32,3 +32,4 @@ stager-18,stager,2e5001b with up to eight reroute seeds in the routed-layout ste
 slice-signoff-3,stager_slice,layout of slice-09 with the four-run slice bench,signoff,136.6,0.0,1.8,,0,6385,37728,SIGNOFF PASS in 87 minutes; coverage 100% of lines and branches; gatesim of four runs; survivor 13 in the skid queue's reset count
 project-1,both,layout of stager-18 and slice-09,project checks,30.6,,2.7,,,,,flat timing between registers PASS; clock arrival across levels FAIL (slices 73 to 100 ps later than the top's registers; global skew 112.6 to 171.0 ps against 100); SLVT and floorplan PASS; scan shift of both levels PASS
 stager-signoff-2,stager,layout of stager-18,signoff (groups),38.2,0.0,10.8,,,,54113,whole run stopped by the memory limit after size structure design equiv passed; in groups: crossings placement grid macros corners pass; slack passes in both modes at every corner; 22 slew pins over 150 ps at SS; RTL check fails on the scoreboard's register names and runs again with it listed as retimed
+stager-signoff-2 (later groups),stager,layout of stager-18,signoff (groups),,,,,,,,LVS bench gatesim power pass; IR drop 9.16% VDD and 6.05% VSS against 1.5%; the SS audit of clocks sdc exceptions constrained did not end within 60 minutes; routing DRC and the RTL check not reported

@@ -76,3 +76,63 @@ equivalent, with scan_en held at 0, and the sign-off's ``equiv`` proves the fina
 synthesized one. The scoreboard is therefore listed under ``[[retimed]]``
 with that reason, and the RTL check was started again with it
 (``top-a4``).
+
+Later groups
+------------
+
+.. code-block:: text
+
+   ERROR sdc          0 of 1 items passed, 6087 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 6087 s
+   ERROR clocks       0 of 1 items passed, 6087 s
+   ERROR constrained  0 of 1 items passed, 6087 s
+   PASS  power        4 of 4 items passed, 6284 s
+           note: each stager_slice counts with the 43.12 mW of its own run
+   FAIL  ir           0 of 2 items passed, 6600 s
+           error drop/VDD: power.sources: ['M9', 1138.364, 25.0] lies on no wire of VDD
+           fail drop/VSS: 6.0499 % (at most 1.5), 42.3 mV at u_slice[3] (487.08, 75.937)
+   PASS  bench        15 of 15 items passed, 1529 s
+   PASS  gatesim      22 of 22 items passed, 1549 s
+
+The audit session at SS, which holds the clock, constraint and exception
+checks, had not ended after the command's 60 minutes; at TT and FF it ended.
+The column registers' distance from the mean clock arrival, which the clock
+check judges, was measured by the project on the flow's extraction instead:
+-25 to +16 ps at SS and -8 to +18 ps at FF (run stager-18).
+
+The VDD drop stopped on a supply source that the configuration still placed
+at x = 1,138.4 um, from the wider outline of stager-10; the sources were
+written again from the grid (commit 8161c68) and the drop analysis run again
+(``top-a5``). The VSS drop of 6.05% at SS, 42.3 mV inside slice 3, is four
+times the top's share of 1.5%. The top's grid (M7 straps of 0.544 um every
+10.8 um down to the slices' M6 pins, and the M8 and M9 mesh) has not been
+sized by analysis yet, and the plan's figure for it was never measured
+before this run.
+
+The bench and gate-level checks at the top (``top-b``) pass: all eleven runs
+on the synthesized and final netlists, from three random starts and from
+all ones.
+
+The connectivity check, run alone (``top-a2``), passes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 681 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: stager_slice
+
+With the sources written again (``top-a5``), both rails' drop misses:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 982 s
+   FAIL  ir           0 of 2 items passed, 1828 s
+           fail drop/VDD: 9.1624 % (at most 1.5), 64.1 mV at u_slice[0] (65.88, 76.321)
+           fail drop/VSS: 6.0499 % (at most 1.5), 42.3 mV at u_slice[3] (487.08, 75.937)
+
+Not reported when this record was written: routing and DRC (still running in
+``top-a1``), the RTL check with the scoreboard listed as retimed (stopped to
+leave the memory to CI), and the coverage and mutation checks at the top in
+a sign-off run of their own; CI ran those last two on the same RTL and bench
+and passed them (29 of 30 and 19 of 20 mutants, survivors 3 and 92).

@@ -131,7 +131,18 @@ With the sources written again (``top-a5``), both rails' drop misses:
            fail drop/VDD: 9.1624 % (at most 1.5), 64.1 mV at u_slice[0] (65.88, 76.321)
            fail drop/VSS: 6.0499 % (at most 1.5), 42.3 mV at u_slice[3] (487.08, 75.937)
 
-Not reported when this record was written: routing and DRC (still running in
+The routing check ended after the pending rows above were written:
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 7667 s
+           fail rules/Lef58EolKeepOut/M5: 976 in .../routing/violations.txt: _06583_ and inst:u_slice[0] at 52.896 158.096 um, ...
+
+All 976 lie where top wires meet the slices' north pin edges, in the band
+that the top's abstract of the slice draws from the slice's exact shapes;
+the router counted none of them. They stand in a pending row.
+
+Not reported when this record was written: DRC (still running in
 ``top-a1``), the RTL check with the scoreboard listed as retimed (stopped to
 leave the memory to CI), and the coverage and mutation checks at the top in
 a sign-off run of their own; CI ran those last two on the same RTL and bench

@@ -568,7 +568,15 @@ of its own beside the root, and the west units take the west tap.
 
 The top's tree is balanced against the clock latency in the slice's timing
 view, so that the slice's registers and the column registers above it see the
-same clock edge. The slice's mean register latency, without derates, is 210 ps at SS,
+same clock edge. Each slice pin hangs on the net that feeds its column's tap
+buffer. The balance step then pads the taps, one buffer a round, until the
+top's registers arrive with the slices' registers, taken as the slice pin's
+arrival plus the midpoint of the view's minimum and maximum clock tree path
+(227.8 ps in the SS view, 137.5 ps in the FF view), averaged over SS and FF.
+The first routed top was balanced among its own taps only, and flat timing
+found the slices' registers 87 ps behind the top's at SS (run project-1),
+which cost hold buffers on every path into a slice and setup on every path
+out of one. The slice's mean register latency, without derates, is 210 ps at SS,
 158 ps at TT and 129 ps at FF, and the registers on its port paths lie within
 17.1 ps of the mean (runs slice-09 and slice-signoff-2).
 
@@ -704,17 +712,40 @@ straps connect to the macros' M4 supply pins, since the macros block only M1
 to M4. The M6 straps are the slice's supply pins. Strap pitches start at
 5.4 um and are set by the IR analysis.
 
-The top grid is an M8 and M9 mesh fed at bump sites about 50 um apart. M7
-straps connect it to the slices' M6 pins and to the strip's own M1, M2 and M5
-grid.
+The top grid is an M8 and M9 mesh fed at bump sites about 50 um apart, with
+M7 straps down to the slices' M6 pins and to the strip's M1 and M2 rails
+(two-cut stacks, 78 nm between cuts, since the deck wants 45 nm between V6
+cuts). The first top grid (M7 pairs of 0.544 um every 10.8 um, M8 and M9 straps
+of 1.6 um, one bump a strap) dropped 9.16% on VDD at sign-off (run
+stager-signoff-2), six times the top's share. The drop analysis of the
+static solver was reproduced on the top's floorplan with only the slices'
+power (63.5 mV against sign-off's 64.1 mV), and two causes were separated
+there by making layers ideal one at a time:
+
+* The solver feeds a hardened block at the middle of each of its supply pin
+  shapes. The slices' M6 pins run across the slice, so each slice's 62 mA
+  entered at its centre line and ran along the 0.288 um M6 straps to the
+  nearest M7 strap: 11.5 mV with every layer above M6 ideal. One M7 pair
+  now stands astride each slice's centre line (VSS west, VDD east, 72 nm
+  apart), and that part fell to 1.7 mV.
+* The mesh: M8 and M9 straps are now as wide as the rules allow (2.0 um on
+  M8, pairs every 6 um; 1.776 um on M9, pairs every 5.56 um, a ninth of the
+  bump pitch, so that each bump column stands on a strap of its net).
+
+Each bump is taken as a 16 um pad over the M9 straps of its net: the
+sources for sign-off are points every 2 um along each such strap under the
+pad, written by ``scripts/bump_sources.py`` from the grid. VSS columns stand
+12.5 um from the core's west edge and VDD columns 25 um further, 50 um
+apart for each net, in rows 50 um apart. On the floorplan with the slices'
+power, the drop came to 6.9 mV on VDD and 6.2 mV on VSS (0.99% and 0.89%).
 
 The static IR drop limit of 2.5% a rail is shared out as 1.0% inside the
 slice, from its M6 pins, and 1.5% at the top, from the bumps to the slice
 pins. The top takes the larger share because it carries the current of all
 eight slices over the length of the die. The analysis uses 3 mW for each SRAM
 macro, 24 mW a slice, and the activity of the sustained workload for the
-logic. The sign-off analysis gives 0.82% at the slice (run slice-signoff-2). The
-top's figure is not yet measured.
+logic. The sign-off analysis gives 0.82% at the slice (run slice-signoff-2); the
+top's figure is in the Runs table of the README.
 
 Timing
 ------

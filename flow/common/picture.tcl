@@ -3,7 +3,8 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF)
 
-# rails and their via stacks would hide the cells, so only straps from M4 up are drawn
+# rails and their via stacks, and the top's M8 and M9 mesh, would hide the
+# cells, so only straps and vias from M4 to M7 are drawn
 foreach net [[ord::get_db_block] getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
@@ -15,7 +16,7 @@ foreach net [[ord::get_db_block] getNets] {
         }
         set layer [$via getBottomLayer]
       }
-      if {[$layer getRoutingLevel] < 4} {
+      if {[$layer getRoutingLevel] < 4 || [$layer getRoutingLevel] > 7} {
         odb::dbSBox_destroy $sbox
       }
     }

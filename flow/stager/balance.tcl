@@ -41,6 +41,42 @@ foreach inst [$block getInsts] {
 set taps [lsort -unique [dict values $judges]]
 puts "[dict size $judges] registers judge [llength $taps] taps: $taps"
 
+# The slices' registers sit behind their clock pins by the slice's own tree,
+# which its timing views give as the clock pin's min and max clock tree path;
+# midway between the two, at each corner's view, is where the slice's
+# registers are taken to be. The first value of each table (the sharpest
+# clock slew) is read.
+proc view_insertion {lib pin} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set pin_pattern [string map [list PIN $pin] {pin\("?PIN"?\)\s*\{}]
+  if {![regexp -indices $pin_pattern $text found]} {
+    error "balance: no pin $pin in $lib"
+  }
+  set text [string range $text [lindex $found 1] end]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set arc_pattern [string map [list TYPE $type] {timing_type\s*:\s*TYPE\s*;\s*cell_rise\s*\(\S+\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)}]
+    if {![regexp $arc_pattern $text -> value]} {
+      error "balance: no $type arc at pin $pin in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set slice_insertion [dict create]
+foreach corner {slow fast} files [list $::env(LIB_FILES) $::env(FAST_LIB_FILES)] {
+  set views [lsearch -all -inline -glob $files "*/${slice_master}_*.lib"]
+  if {[llength $views] != 1} {
+    error "balance: expected one $slice_master view at the $corner corner, found $views"
+  }
+  dict set slice_insertion $corner [view_insertion [lindex $views 0] clk]
+}
+set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $slice_master"] -filter "name == clk"]
+puts "slice registers behind the slice clock pins, midway: [format "%.1f ps slow, %.1f ps fast" \
+  [dict get $slice_insertion slow] [dict get $slice_insertion fast]]"
+
 # The local trees differ in depth with their loads, the centre's tap
 # carrying about 5,000 registers and the column taps under 300. Taps whose
 # registers are reached early get buffers behind the tap, one a round, until
@@ -78,10 +114,29 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set values [dict get $sums $tap]
     dict set means $tap [expr {2 * [tcl::mathop::+ {*}$values] / [llength $values]}]
   }
-  if {$round == 0} {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  # the slices' registers: clock pin arrival, midway between early and late,
+  # plus the views' insertion
+  set slice_values {}
+  foreach corner {slow fast} {
+    foreach pin $slice_clock_pins {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      set at [string first "(clk ^) r " $text]
+      if {$at >= 0 && [scan [string range $text [expr {$at + 10}] end] %f:%f early late] == 2} {
+        lappend slice_values [expr {($early + $late) / 2 + [dict get $slice_insertion $corner]}]
+      }
+    }
   }
-  puts "round $round: [join [lmap tap $taps {format "%s %.1f" $tap [dict get $means $tap]}] {, }] ps, target [format %.1f $latest] ps"
+  if {[llength $slice_values] != 2 * $slice_count} {
+    error "balance: [llength $slice_values] slice clock arrivals at two corners, expected [expr {2 * $slice_count}]"
+  }
+  set slice_mean [expr {[tcl::mathop::+ {*}$slice_values] / [llength $slice_values]}]
+  # The target stays that of the first round: the latest tap, or the slices'
+  # registers where they come later, so that the top's registers meet the
+  # slices' on one clock edge.
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max $slice_mean {*}[dict values $means]]
+  }
+  puts "round $round: [join [lmap tap $taps {format "%s %.1f" $tap [dict get $means $tap]}] {, }] ps, slice registers [format %.1f $slice_mean] ps, target [format %.1f $latest] ps"
 
   set added 0
   foreach tap $taps {

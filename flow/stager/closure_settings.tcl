@@ -10,7 +10,7 @@ set clock_cluster_size 24
 set clock_cluster_diameter 30
 set balance_buffer BUFx8_ASAP7_75t_L
 set balance_step 12.0
-set balance_rounds 12
+set balance_rounds 16
 
 # repair after the tree, at the slow and fast corners
 set slew_margin 35
@@ -28,6 +28,19 @@ proc repair_hold {margin} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
   set_dont_use $hold_cells
+}
+
+# Slew repair. The functional constraints hold scan_en and the scan inputs
+# by case analysis, which hides their transitions from the repair: the
+# router's timer gives a constant net no slew at its driver, while sign-off
+# times those nets in full (a scan input net read 233 ps there, 102 here). The
+# case analysis is lifted while the repair runs, and put back after.
+proc repair_slew {margin} {
+  global scan_enable_port scan_input_ports
+  set held [get_ports [list $scan_enable_port {*}$scan_input_ports]]
+  unset_case_analysis $held
+  repair_design -slew_margin $margin -case_ports
+  set_case_analysis 0 $held
 }
 
 # routed layout: clock centring, Vt recovery

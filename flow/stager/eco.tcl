@@ -162,9 +162,7 @@ if {$best > 1} {
 }
 
 # slew, setup and hold on the extracted wires
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design -slew_margin $slew_margin -case_ports
-set_case_analysis 0 [get_ports $scan_enable_port]
+repair_slew $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 

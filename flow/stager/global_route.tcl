@@ -11,9 +11,7 @@ report_worst_slack -min -digits 1
 
 # repair on the global routes, then route the changed nets again
 global_route -start_incremental
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design -slew_margin $slew_margin -case_ports
-set_case_analysis 0 [get_ports $scan_enable_port]
+repair_slew $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

@@ -4,11 +4,7 @@ source $::env(FLOW_DIR)/corners.tcl
 
 estimate_parasitics -placement
 
-# scan_en is a constant in both modes, which hides the transition of its
-# tree from the repair, so the case analysis is lifted while it runs
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design -slew_margin $slew_margin -case_ports
-set_case_analysis 0 [get_ports $scan_enable_port]
+repair_slew $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 

@@ -35,13 +35,15 @@ $(BUILD)/stager/slice_views/%: FORCE $(if $(findstring stand_in,$(STAGER_SLICE_S
 	cmp -s $(STAGER_SLICE_SOURCE)/$* $@ || cp $(STAGER_SLICE_SOURCE)/$* $@
 
 # The partition's abstract covers each pin edge with one M5 obstruction, pins
-# included, which the top's wires into the pins then break. Those bands are
-# drawn again from the partition's exact shapes.
+# included, which the top's wires into the pins then break. Those bands, and
+# 5 um beyond them, are drawn again from the partition's exact shapes, and the
+# wires that run on from the pins join them, so that no corner of an
+# obstruction stands in the end-of-line keep-out at a pin's inner end.
 STAGER_SLICE_EXACT_LEF = $(wildcard $(STAGER_SLICE_SOURCE)/stager_slice_exact.lef)
 $(BUILD)/stager/slice_views/stager_slice.lef: FORCE scripts/abstract_pins.py $(if $(findstring stand_in,$(STAGER_SLICE_SOURCE)),$(STAGER_SLICE_SOURCE)/stager_slice.lef)
 	mkdir -p $(@D)
 	$(if $(STAGER_SLICE_EXACT_LEF),python3 scripts/abstract_pins.py --abstract $(STAGER_SLICE_SOURCE)/stager_slice.lef \
-	  --exact $(STAGER_SLICE_EXACT_LEF) --macro stager_slice --layer M5 --out $@.new,cp $(STAGER_SLICE_SOURCE)/stager_slice.lef $@.new)
+	  --exact $(STAGER_SLICE_EXACT_LEF) --macro stager_slice --layer M5 --reach 5 --out $@.new,cp $(STAGER_SLICE_SOURCE)/stager_slice.lef $@.new)
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 STAGER_TARGETS = $(BUILD)/stager/% synth-stager floorplan-stager place-stager checks-stager equiv-stager \
@@ -96,7 +98,7 @@ CI_TARGETS += ci-stager
 # bump sites for sign-off's drop analysis, from the top's grid
 power-sources-stager: $(BUILD)/stager/$(lastword $(stager_FLOORPLAN)).odb scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(BUILD)/stager/$(lastword $(stager_FLOORPLAN)).def \
-	  --config signoff/stager.toml --pitch 50
+	  --config signoff/stager.toml --pitch 50 --pad 16 --step 2
 	git diff --exit-code signoff/stager.toml
 
 .PHONY: power-sources-stager

@@ -33,3 +33,5 @@ slice-signoff-3,stager_slice,layout of slice-09 with the four-run slice bench,si
 project-1,both,layout of stager-18 and slice-09,project checks,30.6,,2.7,,,,,flat timing between registers PASS; clock arrival across levels FAIL (slices 73 to 100 ps later than the top's registers; global skew 112.6 to 171.0 ps against 100); SLVT and floorplan PASS; scan shift of both levels PASS
 stager-signoff-2,stager,layout of stager-18,signoff (groups),38.2,0.0,10.8,,,,54113,whole run stopped by the memory limit after size structure design equiv passed; in groups: crossings placement grid macros corners pass; slack passes in both modes at every corner; 22 slew pins over 150 ps at SS; RTL check fails on the scoreboard's register names and runs again with it listed as retimed
 stager-signoff-2 (later groups),stager,layout of stager-18,signoff (groups),,,,,,,,LVS bench gatesim power pass; IR drop 9.16% VDD and 6.05% VSS against 1.5%; the SS audit of clocks sdc exceptions constrained did not end within 60 minutes; routing DRC and the RTL check not reported
+stager-19,stager,1fe1671,route (ECO step),40.4,0.0,10.9,0 (0.2% of the die above 100% at its tightest gcells),0,7513,57589,grid sized by drop analysis (floorplan VDD 6.9 mV with the slices power); taps balanced to the slices registers; slew repair lifts the scan nets case analysis; slice pin ends redrawn
+project-2,both,layout of stager-19 and slice-09,project checks,21.6,,2.7,,,,,"flat timing PASS (register paths setup +40.4 SS); clock arrival across levels PASS (slices registers 6.9 ps after the tops at SS, global skew 84.9 ps); SLVT top 7.8% all 2.6%; floorplan PASS; scan shift of the top PASS"

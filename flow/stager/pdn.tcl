@@ -39,16 +39,22 @@ foreach inst [$block getInsts] {
 if {[llength $centres] != $slice_count} {
   error "pdn: found [llength $centres] slices with VDD pins, expected $slice_count"
 }
+# The pair pitch is the one nearest m7_strap_pitch that divides the slices'
+# step, on the database grid, so that a pair meets every slice's centre line
+# (10.8 um for the slices' step of 140.4 um).
+set centres [lsort -real $centres]
+set slice_step [expr {[lindex $centres 1] - [lindex $centres 0]}]
+set m7_pitch [expr {round($slice_step / max(1, round($slice_step / $m7_strap_pitch)) * $dbu) / double($dbu)}]
 set centre_pitch [expr {$m7_strap_width + $m7_strap_spacing}]
 set first [expr {[lindex $centres 0] - $centre_pitch / 2.0 - $core_x}]
-set m7_offset [expr {$first - floor($first / $m7_strap_pitch) * $m7_strap_pitch}]
+set m7_offset [expr {$first - floor($first / $m7_pitch) * $m7_pitch}]
 foreach centre $centres {
-  set miss [expr {fmod($centre - $centre_pitch / 2.0 - $core_x - $m7_offset + 1e-6, $m7_strap_pitch)}]
-  if {$miss > 2e-3 && $miss < $m7_strap_pitch - 2e-3} {
+  set miss [expr {fmod($centre - $centre_pitch / 2.0 - $core_x - $m7_offset + 1e-6, $m7_pitch)}]
+  if {$miss > 0.05 && $miss < $m7_pitch - 0.05} {
     error "pdn: a slice's centre line at $centre um is off the M7 pairs by $miss um"
   }
 }
-puts "pdn: M7 pairs astride the slices' centre lines at [join $centres {, }] um"
+puts "pdn: M7 pairs every $m7_pitch um, astride the slices' centre lines at [join $centres {, }] um"
 
 # rails in the strip and under the slices; M7 straps over the whole die down
 # to the rails and to the slices' M6 supply pins; M8 and M9 a mesh of the
@@ -60,7 +66,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
-  -pitch $m7_strap_pitch -offset $m7_offset
+  -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
   -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}]
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width \

@@ -72,7 +72,17 @@ check-floorplan-top: $(TOP_FINAL).def $(SLICE_FINAL).def
 	mkdir -p $(PROJECT)
 	python3 -B scripts/check_floorplan_top.py --def $(TOP_FINAL).def $(FLOORPLAN_TOP_ARGS) | tee $(PROJECT)/floorplan_top.rpt
 
-project-checks: flat-timing clock-skew vt-share check-floorplan-top
+# The top's DRC judges the slice's grid vias onto its SRAMs' supply pins
+# without the SRAMs' own pins, which the slice's GDS leaves out: every such
+# via's M4 must lie inside the SRAM's own pin of its net.
+SRAM_SUPPLY_VIAS = python3 scripts/sram_supply_vias.py --tech $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  --sram-lef $(LEF_DIR)/fakeram_256x64.lef --sram fakeram_256x64
+
+sram-supply-vias: $(SLICE_FINAL).odb scripts/sram_supply_vias.py
+	mkdir -p $(PROJECT)
+	$(SRAM_SUPPLY_VIAS) --def $(SLICE_FINAL).def | tee $(PROJECT)/sram_supply_vias.rpt
+
+project-checks: flat-timing clock-skew vt-share check-floorplan-top sram-supply-vias
 
 # bad cases: each must fail, and fail on the fault that it carries
 BAD_DIR = $(PROJECT)/bad
@@ -105,10 +115,15 @@ check-floorplan-top-bad: $(TOP_FINAL).def $(SLICE_FINAL).def tests/cases/check_f
 	grep "^FAIL  routing layers" $(BAD_DIR)/floorplan_top.rpt
 	rm $(BAD_DIR)/signal_m8.def
 
-project-checks-bad: flat-timing-bad clock-skew-bad vt-share-bad check-floorplan-top-bad
+sram-supply-vias-bad: scripts/sram_supply_vias.py tests/cases/sram_supply_via_off_pin.def
+	mkdir -p $(BAD_DIR)
+	! $(SRAM_SUPPLY_VIAS) --def tests/cases/sram_supply_via_off_pin.def > $(BAD_DIR)/sram_supply_vias.rpt
+	grep "^FAIL sram supply vias: 2 supply vias over 1 SRAMs, 1 with" $(BAD_DIR)/sram_supply_vias.rpt
+
+project-checks-bad: flat-timing-bad clock-skew-bad vt-share-bad check-floorplan-top-bad sram-supply-vias-bad
 
 $(FLAT_DIR)/%.rpt: THREADS = $(PROJECT_THREADS)
 flat-timing-bad clock-skew-bad: THREADS = $(PROJECT_THREADS)
 
-.PHONY: flat-timing clock-skew vt-share check-floorplan-top project-checks
-.PHONY: flat-timing-bad clock-skew-bad vt-share-bad check-floorplan-top-bad project-checks-bad
+.PHONY: flat-timing clock-skew vt-share check-floorplan-top sram-supply-vias project-checks
+.PHONY: flat-timing-bad clock-skew-bad vt-share-bad check-floorplan-top-bad sram-supply-vias-bad project-checks-bad

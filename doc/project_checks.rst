@@ -7,7 +7,8 @@ views, so no path inside a slice is timed there, and the top's clock figures
 count only the top's own registers. The share of SLVT cells and the
 floorplan targets of the top are requirements of the Plan that sign-off does
 not hold. Four checks of the project cover these on the routed layouts of
-both levels. Each writes a short report to ``build/project`` and fails, with
+both levels, and a fifth stands in for a DRC rule that the top's sign-off
+cannot judge (below). Each writes a short report to ``build/project`` and fails, with
 a line that starts with ``FAIL``, on a miss or on an input that it cannot
 read.
 
@@ -35,8 +36,13 @@ read.
      - Final DEF of both levels, the synthesized netlists, the layout
        settings of both levels, the LEF files and the slice's abstract
      - Every floorplan target below is met
+   * - ``sram-supply-vias``
+     - The slice's final DEF, the technology LEF and the SRAM's LEF
+     - Every via of VDD or VSS with its bottom on M4 that lies over an SRAM
+       has its M4 wholly inside one of that SRAM's own M4 pins of the same
+       net, and at least one such via is found
 
-``project-checks`` runs all four and ``project-checks-bad`` the four bad
+``project-checks`` runs all five and ``project-checks-bad`` the five bad
 cases. The checks read the ``6_2_final`` files of each level as they stand,
 and make never starts a layout step for them. ``TOP_FINAL``,
 ``SLICE_FINAL``, ``TOP_SYNTH``, ``SLICE_SYNTH``, ``SLICE_LEF`` and
@@ -261,3 +267,21 @@ inside a block that flat timing has shown elsewhere is not seen here.
 The flow's extraction is not the one that sign-off makes. Timed alone with
 sign-off's parasitics, the slice has 135.0 ps of setup slack at SS and
 1.9 ps of hold slack at FF, against 128.4 and 2.7 ps with the flow's.
+
+SRAM supply vias
+----------------
+
+The slice's grid drops M4-M5 vias from its M5 straps onto the SRAMs' M4
+supply pins. The SRAM's abstract puts those pins 24 nm from its signal pins,
+under the deck's 40 nm for M4 (rule M4.S.2). The slice's own sign-off draws
+the SRAMs, which have no layout, as their LEF pins, and leaves markers
+between them out. In the merged GDS that the top's sign-off reads, the
+SRAMs inside the slice are empty, so a via's M4 stands alone next to the
+wire on a signal pin, 36 nm away, and the top's DRC counts it. The check
+shows that each such via adds no M4 beyond the SRAM's own pin of its net:
+it reads the vias of the supply nets from the DEF (the technology's vias
+and those that the DEF defines by their shapes), places the SRAM's LEF pins
+by each instance's origin and orientation, and fails on any via whose M4
+enclosure leaves the pins of its net. Its bad case,
+``tests/cases/sram_supply_via_off_pin.def``, holds one SRAM with a VSS via
+on a VSS pin and one between the pins, and must fail with one via outside.

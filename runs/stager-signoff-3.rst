@@ -126,17 +126,34 @@ The V6 spacing faults that the first top's windows showed (8,128 in 402
 windows of run stager-signoff-2, in the strip's M2-to-M7 stacks) are gone
 with the stacks' 78 nm cut pitch.
 
-The 48 M4.S.2 markers lie inside slice 6, at local x = 39.18 um, along the
-pin edge of SRAM bank 4 (placed flipped, pins on its east edge), every
-2.304 um. There the slice's grid drops M4-M5 vias (net VSS) from an M5 strap
-onto the SRAM's M4 VSS pins; the via's M4 enclosure ends 36 nm short of the
-M4 wire on the SRAM signal pin beside it. The SRAM's abstract itself puts
-its VSS pins 24 nm from its signal pins, and its GDS is an empty box in the
-merged layout, so only the via shows. The slice's GDS is the same in every
-copy; the slice's own sign-off, whose DRC checked a fifth of its windows,
-passed (run slice-signoff-3) without drawing these. Moving the slice's M5
-straps, or their vias, off the SRAMs' pin edges means building the slice
-again.
+The 48 M4.S.2 markers lie in slices 0, 1, 2, 6 and 7, along the pin edges
+of SRAMs (for example bank 4 of slice 6, placed flipped, pins on its east
+edge, at local x = 39.18 um), every 2.304 um. There the slice's grid drops
+M4-M5 vias (net VSS) from an M5 strap onto the SRAM's M4 VSS pins; the
+via's M4 enclosure ends 36 nm short of the M4 wire on the SRAM signal pin
+beside it. The SRAM's abstract itself puts its VSS pins 24 nm from its
+signal pins. In the merged GDS the SRAM is an empty black box, so only the
+via shows.
+
+The slice's own DRC draws its SRAMs as their LEF pins (its note: "black
+boxes with no layout, taken as their LEF pins"), and a second draw of its
+windows (``signoff run signoff/stager_slice.toml --only drc --seed 2``,
+``slice-drc-seed2``) passed too:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 771 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x64
+           note: the deck ran on 45 of the die's 224 windows; --seed draws others
+
+Its windows there hold 68 M4.S.2 markers between the SRAM's own VSS and
+signal pins, none of them in its list of violations. At the top the
+command reads the slice's GDS as it stands and has no such view of the
+SRAMs inside it. The row stands as a ``tool:`` row, and the project's own
+check stands in: ``make sram-supply-vias`` finds every grid via over an
+SRAM (5,610 in the slice) with its M4 inside the SRAM's own supply pin of
+its net, so the vias add no M4 beyond the SRAM's pins. It fails on
+``tests/cases/sram_supply_via_off_pin.def`` (``make sram-supply-vias-bad``).
 
 The five V0.M1.AUX.3 markers lie on cells of the strip (AOI22x1, BUFx4f,
 OR2x4 and others). At three of them the merged GDS shows M1 shapes that

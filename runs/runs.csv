@@ -35,3 +35,5 @@ stager-signoff-2,stager,layout of stager-18,signoff (groups),38.2,0.0,10.8,,,,54
 stager-signoff-2 (later groups),stager,layout of stager-18,signoff (groups),,,,,,,,LVS bench gatesim power pass; IR drop 9.16% VDD and 6.05% VSS against 1.5%; the SS audit of clocks sdc exceptions constrained did not end within 60 minutes; routing DRC and the RTL check not reported
 stager-19,stager,1fe1671,route (ECO step),40.4,0.0,10.9,0 (0.2% of the die above 100% at its tightest gcells),0,7513,57589,grid sized by drop analysis (floorplan VDD 6.9 mV with the slices power); taps balanced to the slices registers; slew repair lifts the scan nets case analysis; slice pin ends redrawn
 project-2,both,layout of stager-19 and slice-09,project checks,21.6,,2.7,,,,,"flat timing PASS (register paths setup +40.4 SS); clock arrival across levels PASS (slices registers 6.9 ps after the tops at SS, global skew 84.9 ps); SLVT top 7.8% all 2.6%; floorplan PASS; scan shift of the top PASS"
+stager-signoff-3,stager,layout of stager-19 (1fe1671),signoff (groups),30.4,0.0,10.6,,53,7513,57589,"pass: size design structure equiv rtl crossings placement grid macros routing parasitics slack corners electrical power ir (0.99% VDD 0.89% VSS) lvs bench gatesim; drc fails on M4.S.2 (48, tool: SRAM black boxes inside the slice GDS) and V0.M1.AUX.3 (5); SS audit did not end in 180 minutes (tool)"
+slice-drc-seed2,stager_slice,layout of slice-09,signoff drc (second draw of windows),,,,,0,,,PASS; 45 of 224 windows; SRAMs taken as their LEF pins

@@ -177,3 +177,32 @@ CI ran them on commit 743dc04 (``ci-stager``):
    coverage branches pass 99.167 % (at least 90), 238 of 240 covered
    mutants all pass 96.667 % (at least 85), 29 of 30 caught
    mutants control pass 95 % (at least 70), 19 of 20 caught
+
+Audit at SS (``t19-timing``)
+----------------------------
+
+With ``patience = 3`` in the configuration, the audit session at SS, which
+holds the clock, SDC, exception and constraint checks, again did not end:
+
+.. code-block:: text
+
+   OPEN  sdc          0 of 1 items passed, 12469 s
+           error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out)
+   OPEN  exceptions   0 of 1 items passed, 12469 s
+   OPEN  clocks       0 of 1 items passed, 12469 s
+   OPEN  constrained  0 of 1 items passed, 12469 s
+   figures: period_ns=1 setup_slack_ns=0.030414 hold_slack_ns=0.010576
+
+The four rows stay ``tool:`` rows. The project's clock arrival check
+across both levels (run project-2) stands in for the port registers'
+clock, and the early sign-off of the placed top in CI passes the SDC,
+exception and constraint checks on the same constraints.
+
+Summary
+-------
+
+Every check of the top passes on this layout but the two DRC rules above
+and the four checks of the SS audit session, all in ``signoff/pending``:
+size, design, structure, equiv, rtl, crossings, placement, grid, macros,
+routing, parasitics, slack, corners, electrical, power, ir, lvs, bench and
+gatesim here, and coverage and mutants in CI on the same RTL and bench.

@@ -76,7 +76,9 @@ check-floorplan-top: $(TOP_FINAL).def $(SLICE_FINAL).def
 # without the SRAMs' own pins, which the slice's GDS leaves out: every such
 # via's M4 must lie inside the SRAM's own pin of its net.
 SRAM_SUPPLY_VIAS = python3 scripts/sram_supply_vias.py --tech $(LEF_DIR)/asap7_tech_1x_201209.lef \
-  --sram-lef $(LEF_DIR)/fakeram_256x64.lef --sram fakeram_256x64
+  --sram-lef $(LEF_DIR)/fakeram_256x64.lef --sram fakeram_256x64 \
+  --clearance $(call slice_setting,sram_signal_clearance) --reach $(call slice_setting,sram_track_reach)
+slice_setting = $(shell sed -n 's/^set $(1) //p' flow/stager_slice/settings.tcl)
 
 sram-supply-vias: $(SLICE_FINAL).odb scripts/sram_supply_vias.py
 	mkdir -p $(PROJECT)
@@ -115,10 +117,12 @@ check-floorplan-top-bad: $(TOP_FINAL).def $(SLICE_FINAL).def tests/cases/check_f
 	grep "^FAIL  routing layers" $(BAD_DIR)/floorplan_top.rpt
 	rm $(BAD_DIR)/signal_m8.def
 
-sram-supply-vias-bad: scripts/sram_supply_vias.py tests/cases/sram_supply_via_off_pin.def
+sram-supply-vias-bad: scripts/sram_supply_vias.py tests/cases/sram_supply_via_off_pin.def tests/cases/sram_supply_via_by_signal_pin.def
 	mkdir -p $(BAD_DIR)
 	! $(SRAM_SUPPLY_VIAS) --def tests/cases/sram_supply_via_off_pin.def > $(BAD_DIR)/sram_supply_vias.rpt
 	grep "^FAIL sram supply vias: 2 supply vias over 1 SRAMs, 1 with" $(BAD_DIR)/sram_supply_vias.rpt
+	! $(SRAM_SUPPLY_VIAS) --def tests/cases/sram_supply_via_by_signal_pin.def > $(BAD_DIR)/sram_supply_vias_signal.rpt
+	grep "^FAIL sram supply vias: 2 supply vias over 1 SRAMs, 0 with .*, 1 within" $(BAD_DIR)/sram_supply_vias_signal.rpt
 
 project-checks-bad: flat-timing-bad clock-skew-bad vt-share-bad check-floorplan-top-bad sram-supply-vias-bad
 

@@ -474,7 +474,8 @@ on the north edge. The 64 write data pins are spread over the width above the
 skid queue's bit slices, and the read, commit, clock, reset and scan pins are
 near the centre. Pins are on M5.
 
-Routing uses M1 to M6. A third of the M6 tracks are reserved for the
+Signal wires use M2 to M6; M1 holds only the cells' pins, which the router
+reaches with M1-M2 vias. A third of the M6 tracks are reserved for the
 accelerator's result buses, which cross the stager from east to west. A third
 of 151 um is 50.33 um of M6, 786.5 tracks at the 64 nm pitch, so each of two
 bands over the macro rows is at least 25.2 um tall. The band edges are set on
@@ -709,7 +710,11 @@ Power grid
 The slice grid has M1 and M2 rails on the cell rows, vertical M5 straps over
 the whole slice, and horizontal M6 straps outside the reserved bands. The M5
 straps connect to the macros' M4 supply pins, since the macros block only M1
-to M4. The M6 straps are the slice's supply pins. Strap pitches start at
+to M4. After routing, the vias that would end within 100 nm of a macro
+signal pin in the same track are taken out (step ``5_3_supply_vias``): the
+macro's abstract ends each supply pin 24 nm from a signal pin, and the
+router's wire on that pin would stand closer to the via than M4's 40 nm
+end-to-end spacing. The M6 straps are the slice's supply pins. Strap pitches start at
 5.4 um and are set by the IR analysis.
 
 The top grid is an M8 and M9 mesh fed at bump sites about 50 um apart, with

@@ -40,7 +40,8 @@ read.
      - The slice's final DEF, the technology LEF and the SRAM's LEF
      - Every via of VDD or VSS with its bottom on M4 that lies over an SRAM
        has its M4 wholly inside one of that SRAM's own M4 pins of the same
-       net, and at least one such via is found
+       net and ends at least 100 nm (x) from any SRAM signal pin within
+       24 nm (y), and at least one such via is found
 
 ``project-checks`` runs all five and ``project-checks-bad`` the five bad
 cases. The checks read the ``6_2_final`` files of each level as they stand,
@@ -272,16 +273,26 @@ SRAM supply vias
 ----------------
 
 The slice's grid drops M4-M5 vias from its M5 straps onto the SRAMs' M4
-supply pins. The SRAM's abstract puts those pins 24 nm from its signal pins,
-under the deck's 40 nm for M4 (rule M4.S.2). The slice's own sign-off draws
-the SRAMs, which have no layout, as their LEF pins, and leaves markers
-between them out. In the merged GDS that the top's sign-off reads, the
-SRAMs inside the slice are empty, so a via's M4 stands alone next to the
-wire on a signal pin, 36 nm away, and the top's DRC counts it. The check
-shows that each such via adds no M4 beyond the SRAM's own pin of its net:
-it reads the vias of the supply nets from the DEF (the technology's vias
-and those that the DEF defines by their shapes), places the SRAM's LEF pins
-by each instance's origin and orientation, and fails on any via whose M4
-enclosure leaves the pins of its net. Its bad case,
-``tests/cases/sram_supply_via_off_pin.def``, holds one SRAM with a VSS via
-on a VSS pin and one between the pins, and must fail with one via outside.
+supply pins. The SRAM's abstract ends each supply pin 24 nm from a signal
+pin in the same track, under the deck's 40 nm end-to-end spacing for M4
+(rule M4.S.2). The slice's own sign-off draws the SRAMs, which have no
+layout, as their LEF pins, and leaves markers between them out. In the
+merged GDS that the top's sign-off reads, the SRAMs inside the slice are
+empty, so where a strap crosses an SRAM's pin edge, the via's M4 stands
+alone 36 nm from the router's wire on the signal pin, and the top's DRC
+counted it (48 markers in run stager-signoff-3). The slice's step
+``5_3_supply_vias`` now removes, after routing, each supply via whose M4
+enclosure ends within 100 nm of an SRAM signal pin within 24 nm of its
+track (34 of 5,610 in the slice), and fails if a supply pin shape loses
+every via.
+
+The check reads the vias of the supply nets from the DEF (the technology's
+vias and those that the DEF defines by their shapes), places the SRAM's LEF
+pins by each instance's origin and orientation, and fails on any via whose
+M4 enclosure leaves the pins of its net or comes within the clearance of a
+signal pin. The clearance and the reach are the slice's own settings
+(``sram_signal_clearance``, ``sram_track_reach``). It has two bad cases:
+``tests/cases/sram_supply_via_off_pin.def`` holds one SRAM with a VSS via
+on a VSS pin and one between the pins, and must fail with one via outside;
+``tests/cases/sram_supply_via_by_signal_pin.def`` holds one with a VSS via
+43 nm from a signal pin, and must fail with one via beside it.

@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 """Check that the supply vias that a level's grid drops onto its SRAMs add no
-metal to the SRAMs' pin layer beyond the SRAMs' own supply pins.
+metal to the SRAMs' pin layer beyond the SRAMs' own supply pins, and that
+none ends near an SRAM signal pin, where the router's wire on that pin would
+break the layer's end-to-end spacing.
 
 Reads the level's routed DEF, the technology LEF's via definitions and the
 SRAM's LEF. For every via of a supply net whose bottom layer is the SRAM's
 pin layer and which lies over an SRAM, the via's enclosure on that layer must
 lie wholly inside one of that SRAM's pin shapes of the same net. Prints each
-via that does not, and fails if there is any, or if no via was found."""
+via that does not, and each via whose enclosure comes within --clearance (x)
+of a signal pin that lies within --reach (y) of it, and fails if there is
+any, or if no via was found."""
 import argparse
 import re
 import sys
@@ -69,6 +73,8 @@ def main():
     parser.add_argument("--sram", required=True)
     parser.add_argument("--layer", default="M4")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--clearance", type=float, required=True, help="um, along the layer's direction")
+    parser.add_argument("--reach", type=float, required=True, help="um, across it")
     options = parser.parse_args()
 
     text = open(options.layout).read()
@@ -98,13 +104,15 @@ def main():
         origin = (int(x) / units, int(y) / units)
         footprint = place((0.0, 0.0, size[0], size[1]), origin, orient, size)
         placed = {net: [place(rect, origin, orient, size) for rect in pins[net]] for net in options.nets}
-        srams.append((name, footprint, placed))
+        signals = [place(rect, origin, orient, size) for pin, rects in pins.items() if pin not in options.nets for rect in rects]
+        srams.append((name, footprint, placed, signals))
     if not srams:
         sys.exit(f"FAIL sram supply vias: no {options.sram} in {options.layout}")
 
     special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
     checked = 0
     outside = []
+    beside = []
     for record in re.split(r";\s*\n", special):
         net = re.match(r"\s*-\s+(\S+)", record)
         if not net or net.group(1) not in options.nets:
@@ -116,21 +124,31 @@ def main():
             cx, cy = int(x) / units, int(y) / units
             box = shapes[options.layer]
             rect = (cx + box[0], cy + box[1], cx + box[2], cy + box[3])
-            for name, footprint, placed in srams:
+            for name, footprint, placed, signals in srams:
                 if not (footprint[0] <= cx <= footprint[2] and footprint[1] <= cy <= footprint[3]):
                     continue
                 checked += 1
                 if not any(p[0] - 1e-6 <= rect[0] and rect[2] <= p[2] + 1e-6 and p[1] - 1e-6 <= rect[1] and rect[3] <= p[3] + 1e-6
                            for p in placed[net.group(1)]):
                     outside.append(f"{net.group(1)} {via} at ({cx:.3f}, {cy:.3f}) over {name}")
+                for p in signals:
+                    if p[3] + options.reach <= rect[1] or p[1] - options.reach >= rect[3]:
+                        continue
+                    gap = max(p[0] - rect[2], rect[0] - p[2])
+                    if gap < options.clearance - 1e-6:
+                        beside.append(f"{net.group(1)} {via} at ({cx:.3f}, {cy:.3f}) over {name}, {gap * 1000:.0f} nm from a signal pin")
+                        break
     if checked == 0:
         sys.exit("FAIL sram supply vias: no supply via over an SRAM was found")
     for line in outside[:20]:
         print(f"outside the SRAM's own {options.layer} pins: {line}")
-    verdict = "FAIL" if outside else "PASS"
+    for line in beside[:20]:
+        print(f"beside a signal pin: {line}")
+    verdict = "FAIL" if outside or beside else "PASS"
     print(f"{verdict} sram supply vias: {checked} supply vias over {len(srams)} SRAMs, "
-          f"{len(outside)} with {options.layer} metal outside the SRAM's own pins of their net")
-    sys.exit(1 if outside else 0)
+          f"{len(outside)} with {options.layer} metal outside the SRAM's own pins of their net, "
+          f"{len(beside)} within {options.clearance * 1000:.0f} nm of a signal pin")
+    sys.exit(1 if outside or beside else 0)
 
 
 if __name__ == "__main__":

@@ -36,6 +36,12 @@ set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
+# supply vias onto the SRAMs' M4 pins stay this far (x) from any SRAM signal
+# pin within this reach (y): the M4 end-to-end spacing is 40 nm, and the
+# router's wire on a signal pin starts at the pin's inner edge
+set sram_pin_layer M4
+set sram_signal_clearance 0.1
+set sram_track_reach 0.024
 
 # placement
 set place_density 0.55

@@ -541,7 +541,11 @@ register ring, ``reg_clk``, ``reg_rst_n`` and the scan ports). Slice 0 stands
 1 um from the west edge, so these pins must lie within the strip's 39 um. On
 M4 and M6 that height holds about 810 and 610 tracks, one pin in six tracks.
 
-Routing uses M1 to M7, and M8 and M9 carry power. The M6 bands continue at the
+Signal wires use M2 to M7, and M8 and M9 carry power. The router drew M1
+jumpers at the top at first, and where one ran beside a cell's M1 pin over
+the pin's V0 cut, the M1 there became wider than the cut (rule V0.M1.AUX.3,
+5 markers in run stager-signoff-3); with M2 as the lowest routing layer it
+draws no M1. The M6 bands continue at the
 slices' heights across the whole width, through the channels and the
 margins. Each slice's origin lies on the M6 track grid, so its bands line up
 with those of the top.

@@ -279,10 +279,10 @@ puts "eco: $rerouted nets to route again, [dict size $touched] touched, $violati
 
 global_route -end_incremental
 proc route_violations {{seed 0}} {
-  global max_routing_layer route_time_limit
+  global min_routing_layer max_routing_layer route_time_limit
   detailed_route \
     -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer \
     -droute_time_limit $route_time_limit \
     -or_seed $seed \

@@ -39,6 +39,11 @@ export PLATFORM_DIR LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES LEF_FILES DONT_US
 export COMMON_DIR = flow/common
 
 BUILD = build
+
+# cores of a whole sign-off run, pinned so that runs repeat; SIGNOFF_FLAGS
+# may add --record
+SIGNOFF_CORES = 8
+SIGNOFF_FLAGS =
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 STAMP = python3 flow/common/stamp.py
 space := $(subst ,, )
@@ -211,7 +216,7 @@ histograms-$(1): $(BUILD)/$(1)/reports/histograms_ff.rpt $(BUILD)/$(1)/reports/h
 	@cat $$^
 
 signoff-$(1): $(BUILD)/$(1)/$(1).gds views-$(1)
-	signoff run signoff/$(1).toml
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) picture-routed-$(1) histograms-$(1) signoff-$(1)
 endef

@@ -94,3 +94,9 @@ max = 12
 figure = "transposed_issue_share"
 value = "bench_transposed_rows_per_cycle * 16 / bench_transpose_depth"
 min = 1.0
+
+# outline at RTL freeze: about 6:1 on the row of eight slices and seven
+# channels, 1,115 x 186 um, with a tenth for "about"
+[[goal]]
+figure = "die_area_um2"
+max = 228000

@@ -29,3 +29,11 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# outline at RTL freeze: 52% starting utilization of the synthesized
+# 10,071 um2 (SRAMs included) is a core of 127.0 x 152.5 um at 1:1.2, about
+# 129.2 x 154.7 um of die with the core margin; within a point of utilization
+[[goal]]
+figure = "die_area_um2"
+min = 19500
+max = 20400

@@ -37,3 +37,7 @@ stager-19,stager,1fe1671,route (ECO step),40.4,0.0,10.9,0 (0.2% of the die above
 project-2,both,layout of stager-19 and slice-09,project checks,21.6,,2.7,,,,,"flat timing PASS (register paths setup +40.4 SS); clock arrival across levels PASS (slices registers 6.9 ps after the tops at SS, global skew 84.9 ps); SLVT top 7.8% all 2.6%; floorplan PASS; scan shift of the top PASS"
 stager-signoff-3,stager,layout of stager-19 (1fe1671),signoff (groups),30.4,0.0,10.6,,53,7513,57589,"pass: size design structure equiv rtl crossings placement grid macros routing parasitics slack corners electrical power ir (0.99% VDD 0.89% VSS) lvs bench gatesim; drc fails on M4.S.2 (48, tool: SRAM black boxes inside the slice GDS) and V0.M1.AUX.3 (5); SS audit did not end in 180 minutes (tool)"
 slice-drc-seed2,stager_slice,layout of slice-09,signoff drc (second draw of windows),,,,,0,,,PASS; 45 of 224 windows; SRAMs taken as their LEF pins
+slice-10,stager_slice,4868929,final,128.4,0.0,2.7,,0,6385,,34 supply vias beside SRAM signal pins removed after routing; netlist abstract and timing views unchanged
+stager-20,stager,0ce4482,final,36.7,0.0,10.2,,0,,,signal routing from M2 (no M1 wire); 0 violations after the ECO step
+project-3,both,layout of stager-20 and slice-10 (0ce4482),project checks,23.5,,2.7,,,,,"flat timing PASS (register paths setup +39.6 SS); clock arrival across levels PASS (slices registers 2.7 ps after the tops at SS, global skew 80.8 ps); SLVT top 8.0% all 2.6%; floorplan PASS; SRAM supply vias PASS with the signal pin clearance; scan shift of both levels PASS"
+slice-signoff-4,stager_slice,layout of slice-10 (4868929),signoff (whole),136.6,0.0,1.8,,0,6385,37728,SIGNOFF FAIL on lock only (locked limits had gained die area goals); every other check passed in 49 minutes

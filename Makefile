@@ -40,9 +40,13 @@ export COMMON_DIR = flow/common
 
 BUILD = build
 
-# cores of a whole sign-off run, pinned so that runs repeat; SIGNOFF_FLAGS
-# may add --record
+# cores of a whole sign-off run, pinned so that runs repeat and so that the
+# run fits the machine's 47 GB: the slice's whole run fitted at 8 (run
+# slice-signoff-4); the top's at 8 went past 47 GB once mutants (15 GB), the
+# RTL check (11 GB) and the spread of points (9 GB) ran beside the audit and
+# LVS, so the top runs at 4. SIGNOFF_FLAGS may add --record
 SIGNOFF_CORES = 8
+STAGER_SIGNOFF_CORES = 4
 SIGNOFF_FLAGS =
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 STAMP = python3 flow/common/stamp.py

@@ -87,7 +87,7 @@ gds-stager-full: $(BUILD)/stager/stager_full.gds
 
 # the routed top to GDS, its picture and a whole sign-off run
 stager-signoff: gds-stager-full picture-routed-stager
-	signoff run signoff/stager.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/stager.toml -j $(STAGER_SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # continuous integration: the top through placement and its early sign-off
 ci-stager: place-stager early-stager

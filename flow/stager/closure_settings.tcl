@@ -23,10 +23,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Hold repair may take the kit's hold buffers, which give several times the
 # delay of a BUFx2 for less area; every ring data input needs about 50 ps at
 # FF, which cost over 6,000 BUFx2 and BUFx4. The other repairs keep them barred.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   global hold_cells hold_buffer_percent
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent {*}$args
   set_dont_use $hold_cells
 }
 
@@ -43,8 +43,9 @@ proc repair_slew {margin} {
   set_case_analysis 0 $held
 }
 
-# routed layout: clock centring, Vt recovery
+# routed layout: clock centring, hold cell recovery, Vt recovery
 set clock_eco_steps 6
+set hold_recovery_floor 20
 set vt_recovery_slack 60
 set vt_recovery_floor 15
 set vt_recovery_rounds 10

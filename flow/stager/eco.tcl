@@ -161,10 +161,73 @@ if {$best > 1} {
   }
 }
 
+# Hold cell recovery. The hold repair after the tree ran before the clock
+# centring above, which moves the registers' mean arrival, and the port
+# budgets with it, by tens of ps, so most of its hold cells now stand on
+# paths with far more hold slack than they give. A hold cell comes out where
+# the worst hold slack through it, less its own delay, stays above the
+# recovery floor at both corners. Cells that feed a scan input, or a pin
+# that this mode does not time, stay, because the shift mode is not loaded
+# here.
+proc recover_hold_cell {cell floor} {
+  global block
+  set inst [sta::sta_to_db_inst $cell]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]] > 0} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      return 0
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  set worst 1e9
+  foreach iterm $loads {
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
+    if {$slack eq "" || $slack > 1e6} {
+      set worst -1e9
+    } elseif {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst < $floor} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    return 0
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+set recovered 0
+set tried 0
+foreach cell [get_cells -quiet hold*] {
+  incr tried
+  incr recovered [recover_hold_cell $cell $hold_recovery_floor]
+}
+puts "hold recovery: $recovered of $tried hold cells taken out"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # slew, setup and hold on the extracted wires
 repair_slew $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+# Ends that meet the margin get no padding here: the repair would else pad
+# some 600 of them, which meet hold by 10 ps or more after the recovery.
+repair_hold $hold_margin -hold_missed_only
 
 # Vt recovery: SLVT cells with setup slack to spare go back to LVT, which
 # has the same footprint, so their wires stay. Swaps on paths that then fall

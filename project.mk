@@ -84,7 +84,15 @@ sram-supply-vias: $(SLICE_FINAL).odb scripts/sram_supply_vias.py
 	mkdir -p $(PROJECT)
 	$(SRAM_SUPPLY_VIAS) --def $(SLICE_FINAL).def | tee $(PROJECT)/sram_supply_vias.rpt
 
-project-checks: flat-timing clock-skew vt-share check-floorplan-top sram-supply-vias
+# hold cells of each level as a share of its standard-cell area, by path
+# class; at most the ECO revision's 8 %
+HOLD_CELLS = python3 scripts/hold_cells.py --max-share 0.08
+hold-cells: $(SLICE_FINAL).odb $(TOP_FINAL).odb scripts/hold_cells.py
+	mkdir -p $(PROJECT)
+	$(HOLD_CELLS) --def $(SLICE_FINAL).def --lef $(LEF_FILES) | tee $(PROJECT)/hold_cells_stager_slice.rpt
+	$(HOLD_CELLS) --def $(TOP_FINAL).def --lef $(LEF_FILES) $(SLICE_LEF) | tee $(PROJECT)/hold_cells_stager.rpt
+
+project-checks: flat-timing clock-skew vt-share check-floorplan-top sram-supply-vias hold-cells
 
 # bad cases: each must fail, and fail on the fault that it carries
 BAD_DIR = $(PROJECT)/bad
@@ -124,10 +132,15 @@ sram-supply-vias-bad: scripts/sram_supply_vias.py tests/cases/sram_supply_via_of
 	! $(SRAM_SUPPLY_VIAS) --def tests/cases/sram_supply_via_by_signal_pin.def > $(BAD_DIR)/sram_supply_vias_signal.rpt
 	grep "^FAIL sram supply vias: 2 supply vias over 1 SRAMs, 0 with .*, 1 within" $(BAD_DIR)/sram_supply_vias_signal.rpt
 
-project-checks-bad: flat-timing-bad clock-skew-bad vt-share-bad check-floorplan-top-bad sram-supply-vias-bad
+hold-cells-bad: scripts/hold_cells.py tests/cases/hold_cells_over_share.def
+	mkdir -p $(BAD_DIR)
+	! $(HOLD_CELLS) --def tests/cases/hold_cells_over_share.def --lef $(LEF_FILES) > $(BAD_DIR)/hold_cells.rpt
+	grep "^FAIL: hold cells above the share" $(BAD_DIR)/hold_cells.rpt
+
+project-checks-bad: flat-timing-bad clock-skew-bad vt-share-bad check-floorplan-top-bad sram-supply-vias-bad hold-cells-bad
 
 $(FLAT_DIR)/%.rpt: THREADS = $(PROJECT_THREADS)
 flat-timing-bad clock-skew-bad: THREADS = $(PROJECT_THREADS)
 
-.PHONY: flat-timing clock-skew vt-share check-floorplan-top sram-supply-vias project-checks
-.PHONY: flat-timing-bad clock-skew-bad vt-share-bad check-floorplan-top-bad sram-supply-vias-bad project-checks-bad
+.PHONY: flat-timing clock-skew vt-share check-floorplan-top sram-supply-vias hold-cells project-checks
+.PHONY: flat-timing-bad clock-skew-bad vt-share-bad check-floorplan-top-bad sram-supply-vias-bad hold-cells-bad project-checks-bad

@@ -200,13 +200,13 @@ $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(lastword $($(1)_FINISH)).odb $(B
 
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 
-$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/$(lastword $($(1)_FINISH)).odb
+$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/$(lastword $($(1)_FINISH)).odb flow/common/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/$(lastword $($(1)_FINISH)).def IMAGE=$$@ \
 	  openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture_routed.log 2>&1
 
 # the documents take a small copy of the routed picture
 doc/$(1).png: $(BUILD)/$(1)/$(1)_routed.png
-	convert $$< -resize 480x -colors 96 $$@
+	convert $$< -resize $(or $($(1)_PICTURE_WIDTH),480)x -colors 96 $$@
 
 picture-routed-$(1): doc/$(1).png
 

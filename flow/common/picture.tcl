@@ -23,4 +23,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 1200 $::env(IMAGE)
+# signal wires above M7, which only the top has, hide the slices and the strip
+set hidden {}
+foreach layer {V7 M8 V8 M9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 2000 {*}$hidden $::env(IMAGE)

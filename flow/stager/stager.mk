@@ -48,7 +48,7 @@ $(BUILD)/stager/slice_views/stager_slice.lef: FORCE scripts/abstract_pins.py $(i
 
 STAGER_TARGETS = $(BUILD)/stager/% synth-stager floorplan-stager place-stager checks-stager equiv-stager \
   early-stager check-floorplan-stager picture-stager picture-stager-strip long-paths-stager \
-  cts-stager route-stager final-stager picture-routed-stager doc/stager.png
+  cts-stager route-stager final-stager picture-routed-stager doc/stager.png doc/stager_centre.png
 $(STAGER_TARGETS): LIB_FILES := $(LIB_FILES) $(STAGER_SLICE_LIB)
 $(STAGER_TARGETS): FAST_LIB_FILES := $(FAST_LIB_FILES) $(BUILD)/stager/slice_views/stager_slice_ff.lib
 $(STAGER_TARGETS): LEF_FILES := $(LEF_FILES) $(STAGER_SLICE_LEF)
@@ -84,6 +84,17 @@ $(BUILD)/stager/stager_full.gds: $(BUILD)/stager/$(lastword $(stager_FINISH)).od
 	  --black-box fakeram_256x64 $(if $(STAGER_SLICE_GDS),,stager_slice) --out $@ 2>&1 | tee $(BUILD)/stager/logs/gds_full.log
 
 gds-stager-full: $(BUILD)/stager/stager_full.gds
+
+# the routed top's picture at a width where the slices and the strip read,
+# and its strip's centre
+stager_PICTURE_WIDTH = 1200
+
+doc/stager_centre.png: $(BUILD)/stager/$(lastword $(stager_FINISH)).odb flow/stager/picture_centre.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/stager/$(lastword $(stager_FINISH)).def IMAGE=$(BUILD)/stager/stager_centre.png \
+	  openroad -exit -no_splash flow/stager/picture_centre.tcl > $(BUILD)/stager/logs/picture_centre.log 2>&1
+	convert $(BUILD)/stager/stager_centre.png -resize 1200x -colors 128 $@
+
+picture-routed-stager: doc/stager_centre.png
 
 # the routed top to GDS, its picture and a whole sign-off run
 stager-signoff: gds-stager-full picture-routed-stager

@@ -163,3 +163,22 @@ eco-checks: eco-changes eco-hold-cells eco-flat-timing eco-clock-skew
 eco-checks-bad: eco-changes-bad
 
 .PHONY: eco-changes eco-changes-bad eco-hold-cells eco-flat-timing eco-clock-skew eco-checks eco-checks-bad
+
+# each ECO netlist against the unchanged RTL; the top's netlist is read with
+# the ECO slice's, so that the proof runs on the whole design
+eco_equiv_netlist_stager_slice = $(ECO)/stager_slice/6_2_final.v
+eco_equiv_netlist_stager = $(ECO)/stager/equiv_netlist.v
+
+$(ECO)/stager/equiv_netlist.v: $(ECO)/stager_slice/6_2_final.v $(ECO)/stager/6_2_final.odb
+	cat $(ECO)/stager_slice/6_2_final.v $(ECO)/stager/6_2_final.v > $@
+
+define eco_equiv_rules
+equiv-eco-$(1): $(ECO)/$(1)/6_2_final.odb $(eco_equiv_netlist_$(1))
+	env EQUIV_DIR=$(ECO)/$(1)/equiv DESIGN_TOP=$($(1)_TOP) RTL_FILES="$($(1)_RTL)" \
+	  NETLIST=$(eco_equiv_netlist_$(1)) STAGES_DIR=$(BUILD)/$(1)/synth/stages \
+	  SCAN_ENABLE=$($(1)_SCAN_ENABLE) SCAN_OUTPUTS="$($(1)_SCAN_OUTPUTS)" EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_CLOCKS="$($(1)_CLOCKS)" \
+	  $(EQUIV_RUN) 2>&1 | tee $(ECO)/$(1)/logs/equiv.log
+
+.PHONY: equiv-eco-$(1)
+endef
+$(foreach level,stager_slice stager,$(eval $(call eco_equiv_rules,$(level))))

@@ -80,6 +80,7 @@ CI_TARGETS = ci-slice
 include tests/tests.mk
 -include project.mk
 -include eco/eco.mk
+-include handoff.mk
 
 # a step's script is its name without the number: 2_3_macros runs macros.tcl;
 # the fourth argument names further scripts that the steps source

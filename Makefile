@@ -196,7 +196,7 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(lastword $($(1)_FINISH)).odb flow/
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$(lastword $($(1)_FINISH)).odb $(BUILD)/$(1)/views/$(1).views.sdc flow/$(1)/views.tcl
 	env FLOW_DIR=flow/$(1) DESIGN_TOP=$($(1)_TOP) IN_DB=$$< VIEW=$$* OUT_VIEW=$$@ \
-	  SDC_FILE=$(BUILD)/$(1)/views/$(1).views.sdc VIEW_LIB_FILES="$$(call corner_libs,$$(view_corner_$$*))" \
+	  SDC_FILE=$(BUILD)/$(1)/views/$(1).views.sdc VIEW_LIB_FILES="$$(call corner_libs,$$(view_corner_$$*)) $$($(1)_VIEW_LIBS_$$*)" \
 	  $(PNR_RUN) flow/$(1)/views.tcl > $(BUILD)/$(1)/logs/view_$$*.log 2>&1
 
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/views/$(1)_$(corner).lib)

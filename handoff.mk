@@ -5,33 +5,22 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = ss tt ff
 
-# the top's own views, one corner a session, on the slices' views of its
-# revision
-# $(1) revision folder under build ("" or "eco/"), $(2) slice views folder
-define top_views_rules
-$(BUILD)/$(1)stager/views/stager.views.sdc: $(BUILD)/$(1)stager/stager.func.sdc
-	mkdir -p $$(@D)
-	grep -v -e "^set_driving_cell" -e "^set_case_analysis" -e "^set_timing_derate" $$< > $$@
+# The ECO top's own views, one corner a session, on the ECO slice's views;
+# the base top's come from the level's own rules, with its slices' views.
+$(ECO)/stager/views/stager.views.sdc: $(ECO)/stager/stager.func.sdc
+	mkdir -p $(@D)
+	grep -v -e "^set_driving_cell" -e "^set_case_analysis" -e "^set_timing_derate" $< > $@
 
-$(BUILD)/$(1)stager/views/stager.lef: $(BUILD)/$(1)stager/6_2_final.odb flow/stager/views.tcl
-	mkdir -p $$(@D)
-	env FLOW_DIR=flow/stager DESIGN_TOP=stager IN_DB=$$< VIEW=lef OUT_VIEW=$$@ \
-	  $(PNR_RUN) flow/stager/views.tcl > $(BUILD)/$(1)stager/logs/view_lef.log 2>&1
+$(ECO)/stager/views/stager.lef: $(ECO)/stager/6_2_final.odb flow/stager/views.tcl
+	mkdir -p $(@D)
+	env FLOW_DIR=flow/stager DESIGN_TOP=stager IN_DB=$< VIEW=lef OUT_VIEW=$@ \
+	  $(PNR_RUN) flow/stager/views.tcl > $(ECO)/stager/logs/view_lef.log 2>&1
 
-$(BUILD)/$(1)stager/views/stager_%.lib: $(BUILD)/$(1)stager/6_2_final.odb $(BUILD)/$(1)stager/views/stager.views.sdc flow/stager/views.tcl
-	env FLOW_DIR=flow/stager DESIGN_TOP=stager IN_DB=$$< VIEW=$$* OUT_VIEW=$$@ \
-	  SDC_FILE=$(BUILD)/$(1)stager/views/stager.views.sdc \
-	  VIEW_LIB_FILES="$$(call corner_libs,$$(view_corner_$$*)) $(2)/stager_slice_$$*.lib" \
-	  $(PNR_RUN) flow/stager/views.tcl > $(BUILD)/$(1)stager/logs/view_$$*.log 2>&1
-endef
-
-# the base top's constraints stand in constraints/; a copy beside the layout
-# lets both revisions share the rules above
-$(BUILD)/stager/stager.func.sdc: constraints/stager.func.sdc
-	cp $< $@
-
-$(eval $(call top_views_rules,,$(BUILD)/stager/slice_views))
-$(eval $(call top_views_rules,eco/,$(ECO)/stager/slice_views))
+$(ECO)/stager/views/stager_%.lib: $(ECO)/stager/6_2_final.odb $(ECO)/stager/views/stager.views.sdc flow/stager/views.tcl $(ECO_SLICE_VIEWS)
+	env FLOW_DIR=flow/stager DESIGN_TOP=stager IN_DB=$< VIEW=$* OUT_VIEW=$@ \
+	  SDC_FILE=$(ECO)/stager/views/stager.views.sdc \
+	  VIEW_LIB_FILES="$(call corner_libs,$(view_corner_$*)) $(ECO)/stager/slice_views/stager_slice_$*.lib" \
+	  $(PNR_RUN) flow/stager/views.tcl > $(ECO)/stager/logs/view_$*.log 2>&1
 
 # $(1) revision, $(2) level, $(3) layout folder, $(4) GDS, $(5) views folder,
 # $(6) constraints folder

@@ -85,6 +85,11 @@ $(BUILD)/stager/stager_full.gds: $(BUILD)/stager/$(lastword $(stager_FINISH)).od
 
 gds-stager-full: $(BUILD)/stager/stager_full.gds
 
+# the top's own views time the slices by theirs
+stager_VIEW_LIBS_ss = $(BUILD)/stager/slice_views/stager_slice_ss.lib
+stager_VIEW_LIBS_tt = $(BUILD)/stager/slice_views/stager_slice_tt.lib
+stager_VIEW_LIBS_ff = $(BUILD)/stager/slice_views/stager_slice_ff.lib
+
 # the routed top's picture at a width where the slices and the strip read,
 # and its strip's centre
 stager_PICTURE_WIDTH = 1200

@@ -41,3 +41,7 @@ slice-10,stager_slice,4868929,final,128.4,0.0,2.7,,0,6385,,34 supply vias beside
 stager-20,stager,0ce4482,final,36.7,0.0,10.2,,0,,,signal routing from M2 (no M1 wire); 0 violations after the ECO step
 project-3,both,layout of stager-20 and slice-10 (0ce4482),project checks,23.5,,2.7,,,,,"flat timing PASS (register paths setup +39.6 SS); clock arrival across levels PASS (slices registers 2.7 ps after the tops at SS, global skew 80.8 ps); SLVT top 8.0% all 2.6%; floorplan PASS; SRAM supply vias PASS with the signal pin clearance; scan shift of both levels PASS"
 slice-signoff-4,stager_slice,layout of slice-10 (4868929),signoff (whole),136.6,0.0,1.8,,0,6385,37728,SIGNOFF FAIL on lock only (locked limits had gained die area goals); every other check passed in 49 minutes
+slice-signoff-5,stager_slice,0e34619 (clean clone),signoff (whole),136.6,0.0,1.8,,0,6385,37728,SIGNOFF PASS (28 passed) in 35 minutes at 8 cores; 43.12 mW; IR drop 0.807/0.815%; mutants 29 of 30 and 18 of 20 killed
+stager-21,stager,b00164a,final,39.0,0.0,10.1,,0,,54093,hold cell recovery after clock centring: 3051 of 5875 hold cells removed (6222 to 2824 hold cells; 6.65% to 3.03% of cell area)
+project-4,both,layout of stager-21 and slice-10 (71ad232),project checks,39.0,,2.7,,,,,"all project checks PASS; clock arrival slices after top 3.3/14.6/21.8 ps SS/TT/FF; global skew 81.0 ps SS; hold cells top 3.03% slice 3.95%; SLVT all 2.6%; scan shift 60 chains 0 wrong bits"
+eco-slice-01,stager_slice,43a4cb5,eco (final; groups apart),113.5,0.0,2.0,,,,37728,"437 added and 221 resized (1.74%); sign-off groups frozen electrical parasitics slack corners PASS apart: worst slew 95.7 ps of 100, setup +119.2 ps, hold +0.68 ps at 10 ps uncertainty"

@@ -101,15 +101,23 @@ doc/stager_centre.png: $(BUILD)/stager/$(lastword $(stager_FINISH)).odb flow/sta
 
 picture-routed-stager: doc/stager_centre.png
 
-# the routed top to GDS, its picture and a whole sign-off run
-stager-signoff: gds-stager-full picture-routed-stager
+# the routed top to GDS, its picture and a whole sign-off run. The top is
+# signed off on the routed slice: the slice's GDS and views are made first,
+# in a make of their own, since the top's rules choose the slice's views
+# (or the stand-in) when make reads them.
+stager-signoff:
+	$(MAKE) gds-stager_slice views-stager_slice
+	$(MAKE) stager-signoff-run
+
+stager-signoff-run: gds-stager-full picture-routed-stager
+	@test -f $(BUILD)/stager_slice/views/stager_slice.lef || { echo "the top needs the routed slice's views"; exit 1; }
 	signoff run signoff/stager.toml -j $(STAGER_SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # continuous integration: the top through placement and its early sign-off
 ci-stager: place-stager early-stager
 CI_TARGETS += ci-stager
 
-.PHONY: stager ci-stager picture-stager-strip long-paths-stager gds-stager-full stager-signoff
+.PHONY: stager ci-stager picture-stager-strip long-paths-stager gds-stager-full stager-signoff stager-signoff-run
 
 # bump sites for sign-off's drop analysis, from the top's grid
 power-sources-stager: $(BUILD)/stager/$(lastword $(stager_FLOORPLAN)).odb scripts/bump_sources.py

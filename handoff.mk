@@ -57,3 +57,16 @@ handoff-bad: scripts/handoff_manifest.py
 	grep -c "^FAIL: missing or empty" $(BAD_DIR)/handoff.rpt
 
 .PHONY: handoff-bad
+
+# boundary timing of every timing view handed over, for the integration
+# notes, and its failure on a file that holds no view
+view-summary: $(HANDOFF_PARTS) scripts/view_summary.py
+	python3 scripts/view_summary.py $(foreach revision,base eco,$(foreach level,stager_slice stager,$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(revision)-$(level)-$(corner)=$(HANDOFF)/$(revision)/$(level)/$(level)_$(corner).lib))) | tee $(HANDOFF)/view_summary.txt
+
+view-summary-bad: scripts/view_summary.py
+	mkdir -p $(BAD_DIR)
+	! python3 scripts/view_summary.py bad=tests/cases/hold_cells_over_share.def > $(BAD_DIR)/view_summary.rpt
+	grep -c "^FAIL: .* no arc of kind" $(BAD_DIR)/view_summary.rpt
+
+.PHONY: view-summary view-summary-bad

@@ -43,8 +43,8 @@ read.
        net and ends at least 100 nm (x) from any SRAM signal pin within
        24 nm (y), and at least one such via is found
 
-``project-checks`` runs all five and ``project-checks-bad`` the five bad
-cases. The checks read the ``6_2_final`` files of each level as they stand,
+``project-checks`` runs these five and ``hold-cells`` (below), and
+``project-checks-bad`` their bad cases. The checks read the ``6_2_final`` files of each level as they stand,
 and make never starts a layout step for them. ``TOP_FINAL``,
 ``SLICE_FINAL``, ``TOP_SYNTH``, ``SLICE_SYNTH``, ``SLICE_LEF`` and
 ``PROJECT`` can name other files, such as saved copies of a layout. The
@@ -219,55 +219,23 @@ line that names it.
 Results
 -------
 
-The checks were run on copies of the routed top of run stager-09 and the
-routed slice of run slice-09.
+The first results of these checks, on the routed top of run stager-09 and
+the routed slice of run slice-09, are in that run's record; the latest, on
+the layouts of stager-21 and slice-10, are in run project-4, where every
+check passes. The sessions of ``flat-timing`` took 190 s for twelve at
+2.9 GB each on stager-09.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result
-     - Wall time
-   * - ``flat-timing``
-     - Fails. Setup -38.3 ps at SS in ``func`` at 119 endpoints: 77 in the
-       sequencer and scoreboard, and 42 ring port registers whose input
-       delay counts from a slice register's edge. Hold -41.4, -26.7 and
-       -29.1 ps at SS, TT and FF in both modes at ``credit_release`` and
-       ``credit_release_tag``, whose output delay counts from that edge as
-       well. From register to register, hold -1.6 ps at FF from
-       ``u_column[5].slice_wr_data[58]`` into slice 5's ``beat_data[58]``
-     - 190 s for twelve sessions, 2.9 GB each
-   * - ``clock-skew``
-     - Fails. On average the slices' registers lie 79.1, 60.0 and 49.5 ps
-       behind the top's at SS, TT and FF, and the global skew is 181.9,
-       133.2 and 108.6 ps against 100 ps. Inside the slices the registers
-       sit 211.0, 156.3 and 125.4 ps behind the clock pin
-     - 3 s
-   * - ``vt-share``
-     - Fails. The top has 37.0% SLVT cells (21,187 of 57,243), the slice
-       1.6% and the whole stager 7.2%
-     - 4 s
-   * - ``check-floorplan-top``
-     - Fails on the M6 tracks alone. The slices stand 3.24 um above the
-       south edge, on the row grid but 0.040 um off the top's M6 grid. The
-       outline is 6.03:1, the seven channels are plain at 10.368 um, the
-       bands hold 992 of the top's tracks (40.8% of the slice's 2,430), and
-       the starting utilization is 51.9% for the slice and 81.7% for the top
-       with the slices, 11.8% outside them
-     - 49 s
-   * - Bad cases
-     - Each fails with its expected line
-     - 4 s, 4 s, 5 s and 42 s
-
-The paths inside each slice copy have the same slack flat as in the slice
+The paths inside each slice copy had the same slack flat as in the slice
 alone, to 0.1 ps, at every corner and in both modes (hold 15.7, 7.5 and
-2.7 ps at SS, TT and FF). All of them start from the slice's clock pin, so
-the common part of their clock paths cancels. The hold loss of 4 to 6 ps
-inside a block that flat timing has shown elsewhere is not seen here.
+2.7 ps at SS, TT and FF on slice-09). All of them start from the slice's
+clock pin, so the common part of their clock paths cancels. The hold loss
+of 4 to 6 ps inside a block that flat timing has shown elsewhere was not
+seen here.
 
 The flow's extraction is not the one that sign-off makes. Timed alone with
-sign-off's parasitics, the slice has 135.0 ps of setup slack at SS and
-1.9 ps of hold slack at FF, against 128.4 and 2.7 ps with the flow's.
+sign-off's parasitics, the slice of slice-09 had 135.0 ps of setup slack at
+SS and 1.9 ps of hold slack at FF, against 128.4 and 2.7 ps with the
+flow's.
 
 SRAM supply vias
 ----------------
@@ -296,3 +264,53 @@ signal pin. The clearance and the reach are the slice's own settings
 on a VSS pin and one between the pins, and must fail with one via outside;
 ``tests/cases/sram_supply_via_by_signal_pin.def`` holds one with a VSS via
 43 nm from a signal pin, and must fail with one via beside it.
+
+Hold cells
+----------
+
+``hold-cells`` gives each routed level's hold cells (the instances that hold
+repair names ``hold*``) as a share of its standard-cell area, with fill,
+decap, taps and blocks left out, and fails above 8%, the ECO revision's
+limit (Plan, ECO). It puts each cell in one path class, from the pin that
+starts its chain of hold cells and the pins that the chain ends on: scan,
+input port, output port, block output (a slice's or an SRAM's output), block
+input (into a slice or an SRAM) or register. Its bad case
+``tests/cases/hold_cells_over_share.def`` holds two cells, one of them a hold
+buffer, and must fail with ``FAIL: hold cells above the share``.
+
+ECO revision
+------------
+
+``eco-checks`` runs four checks on the ECO revision of both levels
+(``build/eco``), and ``eco-checks-bad`` the bad case of the first:
+
+* ``eco-changes`` compares each level's final DEF in the ECO with the base's.
+  A cell that the base lacks is added, one of the same name with another
+  master is resized, and a base cell that is missing or stands elsewhere is
+  removed or moved. It fails when added and resized cells exceed 3% of the
+  base's standard cells, or when any base cell was removed or moved. Its bad
+  case moves one cell of ``tests/cases/hold_cells_over_share.def``
+  (``tests/cases/eco_changes_moved_cell.sed``) and must fail with
+  ``FAIL: base cells removed or moved``.
+* ``eco-hold-cells`` is ``hold-cells`` on the ECO layouts.
+* ``eco-flat-timing`` and ``eco-clock-skew`` are ``flat-timing`` and
+  ``clock-skew`` on the ECO netlists and parasitics of both levels, with the
+  ECO's constraints (10 ps of hold uncertainty). Their scripts are those of
+  the base checks, whose bad cases fail as above.
+
+Each ECO netlist is also proved equivalent to the unchanged RTL
+(``equiv-eco-stager_slice``, ``equiv-eco-stager``; the top's netlist is read
+with the ECO slice's).
+
+Hand-off
+--------
+
+``make handoff`` copies, for both levels in both revisions, the GDS, the
+LEF, Liberty for SS, TT and FF, the netlist, SPEF for each corner and the
+SDC of both modes into ``build/handoff/REVISION/LEVEL`` and writes
+``MANIFEST.txt`` with each file's size, checksum and the build that made it.
+It fails on a missing or empty file; ``handoff-bad`` shows that on an empty
+folder. ``make view-summary`` gives the boundary timing of every timing
+view handed over (``scripts/view_summary.py``: clock tree path, clock to
+output, setup and hold at the functional inputs, each the table's first
+entry) and fails on a file without such arcs (``view-summary-bad``).

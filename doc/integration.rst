@@ -23,8 +23,10 @@ Views
 -----
 
 Both revisions are handed over for both levels. The base revision tapes in,
-and the ECO revision is for the next stepping. The ECO keeps the pins, macros
-and clock tree of the base, so its abstracts have the same outline and pins.
+and the ECO revision is for the next stepping. ``make handoff`` builds every
+view below into ``build/handoff/REVISION/LEVEL`` with a manifest
+(``MANIFEST.txt``) that names each file, its size and checksum and the build
+that made it. Nothing generated is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -42,31 +44,137 @@ and clock tree of the base, so its abstracts have the same outline and pins.
      - yes
      - yes
      - M6 is open in the result bus bands.
-   * - Timing (Liberty), SS and FF
+   * - Timing (Liberty), SS, TT and FF
      - yes
      - yes
-     - Carries the arcs of the ``func`` and ``shift`` modes. Arcs through an
-       SRAM rest on its typical-only view and are estimates.
+     - Each corner written in a session of its own, from the level's
+       functional constraints without driving cells, case analysis or
+       derating. Carries the arcs of the ``func`` and ``shift`` modes. Arcs
+       through an SRAM rest on its typical-only view and are estimates. The
+       top's views time the slices by the slices' own views of the same
+       revision.
    * - Netlist (Verilog)
      - yes
      - yes
      - With scan. The top's netlist instantiates the slice by name.
-   * - Parasitics (SPEF)
+   * - Parasitics (SPEF), SS, TT and FF
      - yes
      - yes
-     - For flat timing across both levels.
+     - The kit has one set of extraction rules, so the three files are one
+       extraction under each corner's name.
    * - Constraints (SDC)
      - ``func``, ``shift``
      - ``func``, ``shift``
-     -
-   * - Routed database
-     - yes
-     - yes
-     - The ECO revision is built from the base database.
-   * - Sign-off reports
-     - yes
-     - yes
-     -
+     - The ECO revision's are the base's with 10 ps of hold uncertainty and
+       a 100 ps transition limit.
+
+Revisions
+---------
+
+The ECO revision is the base revision's routed layout of each level with a
+scripted stage on it (``eco/``). It tightens two limits of the Plan (ECO):
+hold uncertainty from 5 to 10 ps and maximum transition on data nets from
+150 to 100 ps. The slice's ECO runs first, and the top's ECO runs on the ECO
+slice's GDS, LEF and Liberty.
+
+What stays, and how it is held:
+
+* RTL, function and scan chains: each ECO netlist is proved equivalent to
+  the unchanged RTL, and the ECO's sign-off compares its logic with the
+  base's (``[frozen]``, item ``logic``).
+* Outline, ports, pins and pin order, macros and their places, and the power
+  grid: the ECO's sign-off compares them with the base's routed layout
+  (``[frozen]``: ``ports``, ``pins``, ``pin_order``, ``outline``).
+* The clock tree: its nets, the cells that drive them and the registers that
+  they clock keep their masters, places and wires (``[frozen]``:
+  ``clock_tree``). The clock latency of both levels is therefore that of the
+  base, to the extraction of the rerouted data wires beside it (below).
+* Placement: no base cell is removed or moved; only added cells and resized
+  ones were legalized (``[frozen]``: ``placement``, and the project's check
+  ``eco-changes``).
+
+What changes: cells are resized first, buffers are added where sizing can't
+bring a net under 100 ps, and hold buffers where an endpoint misses hold
+at 10 ps; only the nets whose pins changed are routed again. The netlist,
+SPEF, Liberty and GDS change with them; the LEF of the slice keeps its
+outline, pins and obstructions.
+
+Boundary timing and clock latency
+---------------------------------
+
+The timing views give each level's boundary timing. The table below is
+``make view-summary`` on the views that ``make handoff`` collected from the
+working tree of commit 7d83c22, whose layouts are those of stager-21,
+slice-10 and their ECOs (eco-slice-01, eco-stager-01). Each figure is the first entry of its table
+(the smallest input slew and load), in ps: the clock tree path from the
+clock pin to the registers (``min_clock_tree_path``, ``max_clock_tree_path``),
+the range of clock-to-output delays, and the largest setup and hold
+requirement at a functional input. Scan pins are left out (13 on the slice,
+109 on the top); they shift at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Clock
+     - Tree
+     - Clock to output
+     - Setup
+     - Hold
+   * - Slice, base, SS / TT / FF
+     - ``clk``
+     - 185.8-277.9 / 141.0-201.9 / 114.4-164.7
+     - 260.3-400.0 / 195.4-292.8 / 157.8-231.6
+     - -80.5 / -67.2 / -59.3
+     - 161.0 / 125.1 / 104.2
+   * - Slice, ECO, SS / TT / FF
+     - ``clk``
+     - 186.2-278.1 / 141.1-202.8 / 114.5-165.4
+     - 260.7-400.4 / 195.6-293.0 / 158.0-231.7
+     - -82.3 / -68.6 / -60.4
+     - 161.4 / 125.6 / 105.6
+   * - Top, base, SS / TT / FF
+     - ``clk``
+     - 422.9-548.8 / 326.0-418.7 / 261.3-350.6
+     - 536.4-679.8 / 409.1-512.3 / 336.3-417.7
+     - -186.2 / -163.8 / -152.9
+     - 369.3 / 275.8 / 224.1
+   * - Top, base, SS / TT / FF
+     - ``reg_clk``
+     - 42.6-49.5 / 32.2-36.9 / 26.5-30.3
+     - 149.5-174.2 / 107.2-123.2 / 82.7-93.6
+     - 337.5 / 231.6 / 175.4
+     - 4.2 / 7.3 / 9.7
+   * - Top, ECO, SS / TT / FF
+     - ``clk``
+     - 423.5-549.3 / 327.0-419.9 / 262.0-351.6
+     - 538.0-680.6 / 410.9-512.9 / 337.9-418.1
+     - -187.4 / -164.8 / -153.6
+     - 370.4 / 276.6 / 224.8
+   * - Top, ECO, SS / TT / FF
+     - ``reg_clk``
+     - as the base
+     - as the base
+     - 337.5 / 231.5 / 175.4
+     - as the base
+
+The ECO moves the slice's boundary by under 2 ps and the top's by under
+2 ps, since both clock trees are frozen; only the extraction of the
+rerouted data wires beside them differs.
+
+The top's ``clk`` tree is long, and the chip must allow for it: the top's
+registers see the clock 461.0 to 481.0 ps after the ``clk`` pin at SS (mean
+473.0), 341.6 to 365.1 at TT and 272.3 to 302.4 at FF, and the slices'
+registers on average 3.3, 14.6 and 21.8 ps after the top's (project check
+``clock-skew`` on the base, run project-4; the ECO gives 4.1, 15.2 and
+22.3 ps, run eco-project-1). The slices' clock pins see the clock 253.3 to
+261.3 ps after the top's pin at SS, and a slice's registers lie 217.1 to
+218.2 ps behind its own pin. The top's port budgets count from the mean
+arrival at its registers (Constraints of the top, Clocks after the tree), so
+a chip that delivers ``clk`` to the pin with the latency of its other
+blocks minus about 470 ps at SS (350 at TT, 280 at FF) sees the stager's
+ports on the same edge as its own registers. ``reg_clk`` reaches its 90
+registers 58.1 to 59.7 ps after its pin at SS.
 
 Ports and edges
 ---------------
@@ -176,3 +284,24 @@ The stager has 54 scan chains, whose ports are assigned in the Interface
 document (Scan). They shift at 100 MHz with ``scan_en`` high, and ``scan_en``
 must be low in functional operation. The length of the longest chain is given
 by the first scan insertion (see Runs).
+
+Rebuilding
+----------
+
+Every view is rebuilt from the repository; nothing generated is kept in it.
+``build`` may be a link to a folder outside the checkout. A stage redoes
+itself when the content of its inputs changes, not their dates.
+
+* Base revision: ``make gds-stager_slice views-stager_slice`` builds the
+  slice from its RTL to GDS and its views; then, in a make of its own,
+  ``make gds-stager-full`` builds the top on the slice's views (a make that
+  starts with no slice views builds the top on a stand-in, as CI does
+  through placement). ``make slice-signoff`` and ``make stager-signoff`` do
+  both and then run each level's whole sign-off.
+* ECO revision: ``make eco-stager_slice gds-eco-stager_slice
+  views-eco-stager_slice`` runs the slice's ECO stage on the routed base
+  slice, then ``make eco-stager gds-eco-stager`` the top's on the routed
+  base top with the ECO slice's views. ``make signoff-eco-stager_slice`` and
+  ``make signoff-eco-stager`` add each level's whole sign-off.
+* ``make handoff`` then collects the views of both levels and revisions.
+* ``make signoff`` does all of it in order, with the project's checks.

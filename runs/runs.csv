@@ -45,3 +45,6 @@ slice-signoff-5,stager_slice,0e34619 (clean clone),signoff (whole),136.6,0.0,1.8
 stager-21,stager,b00164a,final,39.0,0.0,10.1,,0,,54093,hold cell recovery after clock centring: 3051 of 5875 hold cells removed (6222 to 2824 hold cells; 6.65% to 3.03% of cell area)
 project-4,both,layout of stager-21 and slice-10 (71ad232),project checks,39.0,,2.7,,,,,"all project checks PASS; clock arrival slices after top 3.3/14.6/21.8 ps SS/TT/FF; global skew 81.0 ps SS; hold cells top 3.03% slice 3.95%; SLVT all 2.6%; scan shift 60 chains 0 wrong bits"
 eco-slice-01,stager_slice,43a4cb5,eco (final; groups apart),113.5,0.0,2.0,,,,37728,"437 added and 221 resized (1.74%); sign-off groups frozen electrical parasitics slack corners PASS apart: worst slew 95.7 ps of 100, setup +119.2 ps, hold +0.68 ps at 10 ps uncertainty"
+slice-drc-seed3,stager_slice,layout of slice-10 (98df06f),signoff drc (second draw of windows; seed 3),,,,,0,,,PASS; 45 of 224 windows; 0 markers in judged rules
+eco-stager-01,stager,c870cd8 (rebuilt at 98df06f),eco (final),24.0,0.0,4.9,,0,7236,54141,"48 added and 380 resized (0.79%); 0 pins over 100 ps; hold at 10 ps uncertainty +4.9 FF in the router's timer; hold cells 3.09%"
+eco-project-1,both,ECO layouts of eco-slice-01 and eco-stager-01 (98df06f),project checks of the ECO,24.0,,2.0,,,,,"eco-changes PASS (1.74% slice, 0.79% top; none removed or moved); hold cells 4.01%/3.09%; flat timing at 10 ps no negative slack (setup +24.0 SS, hold +2.0 FF); clock arrival slices after top 4.1/15.2/22.3 ps, global skew 81.0 SS; handoff and view-summary PASS"

@@ -164,17 +164,20 @@ eco-checks-bad: eco-changes-bad
 
 .PHONY: eco-changes eco-changes-bad eco-hold-cells eco-flat-timing eco-clock-skew eco-checks eco-checks-bad
 
-# each ECO netlist against the unchanged RTL; the top's netlist is read with
-# the ECO slice's, so that the proof runs on the whole design
+# each ECO netlist against the unchanged RTL, one level at a time as the
+# levels were synthesized: the slice whole, then the top with the slice as
+# the cell of the ECO slice's Liberty view on both sides, so that the top's
+# synthesis stages guide its proof. Read flat (both netlists in one), the
+# top's proof had no guide and ended undecided.
 eco_equiv_netlist_stager_slice = $(ECO)/stager_slice/6_2_final.v
-eco_equiv_netlist_stager = $(ECO)/stager/equiv_netlist.v
-
-$(ECO)/stager/equiv_netlist.v: $(ECO)/stager_slice/6_2_final.v $(ECO)/stager/6_2_final.odb
-	cat $(ECO)/stager_slice/6_2_final.v $(ECO)/stager/6_2_final.v > $@
+eco_equiv_netlist_stager = $(ECO)/stager/6_2_final.v
+# (the view is added in the recipe alone: a target's own variable would
+# reach the layout steps of its prerequisites too)
+eco_equiv_libs_stager = $(ECO)/stager/slice_views/stager_slice_ss.lib
 
 define eco_equiv_rules
-equiv-eco-$(1): $(ECO)/$(1)/6_2_final.odb $(eco_equiv_netlist_$(1))
-	env EQUIV_DIR=$(ECO)/$(1)/equiv DESIGN_TOP=$($(1)_TOP) RTL_FILES="$($(1)_RTL)" \
+equiv-eco-$(1): $(ECO)/$(1)/6_2_final.odb $(eco_equiv_netlist_$(1)) $(eco_equiv_libs_$(1))
+	env LIB_FILES="$(LIB_FILES) $(eco_equiv_libs_$(1))" EQUIV_DIR=$(ECO)/$(1)/equiv DESIGN_TOP=$($(1)_TOP) RTL_FILES="$($(1)_RTL)" \
 	  NETLIST=$(eco_equiv_netlist_$(1)) STAGES_DIR=$(BUILD)/$(1)/synth/stages \
 	  SCAN_ENABLE=$($(1)_SCAN_ENABLE) SCAN_OUTPUTS="$($(1)_SCAN_OUTPUTS)" EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_CLOCKS="$($(1)_CLOCKS)" \
 	  $(EQUIV_RUN) 2>&1 | tee $(ECO)/$(1)/logs/equiv.log

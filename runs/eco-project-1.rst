@@ -72,8 +72,43 @@ a manifest, and ``make view-summary`` read every timing view; both passed.
 The boundary timing is in the integration notes (Boundary timing and clock
 latency). The top's own views took one session a corner.
 
+Equivalence of the ECO netlists
+-------------------------------
+
+``make equiv-eco-stager_slice``: EQUIVALENT, the slice's ECO netlist against
+the unchanged slice RTL.
+
+``make equiv-eco-stager`` first read the top's ECO netlist with the ECO
+slice's netlist in one file, flat. That failed twice:
+
+* The checker refused the netlist (``candidate-unparsable ... scan_out: a
+  header's name with no direction``): ``flow/common/output_to_wire.py``,
+  which turns the scan outputs into inner wires, edited the first module's
+  header (the slice's) and every module's declaration. It now edits only the
+  module that ``DESIGN_TOP`` names.
+* Then, after 18 minutes: ``INCONCLUSIVE (exit 2): no-proof``, with one
+  register without a partner and the top's synthesis stages unusable as a
+  guide, since the top was synthesized with the slice as a cell.
+
+The proof now runs as the levels were built: the top's ECO netlist alone,
+with the slice as the cell of the ECO slice's Liberty view on both sides.
+It gives, in 79 s and 0.8 GB:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+   with registers free (not paired one to one), assuming inputs held at constants: scan_en=0;
+   ...; boxes, compared at their pins alone: 8
+
+With the slice's own proof, the two make a hierarchical proof of the ECO
+stager against its RTL in the functional mode (``scan_en`` at 0). A first
+try of this form set the slice's view as a target's own variable in make,
+which reached the layout steps of the prerequisites and began to rebuild
+the base slice with the wrong libraries; it was stopped, the base slice was
+rebuilt with its own inputs (its stamps and its routed database came back
+the same), and the view is now added in the recipe alone.
+
 Not run here
 ------------
 
-The ECO top's equivalence with the RTL (``make equiv-eco-stager``) and the
-ECO levels' whole sign-off runs; see the README for where they stand.
+The ECO levels' whole sign-off runs; see the README for where they stand.

@@ -95,4 +95,36 @@ measures no die area; the cell goal passed at 658 (at most 1,131).
      - EQUIVALENT, 13 s (``make equiv-eco-stager_slice``)
 
 The sign-off's hold of +0.68 ps is thin: the router's timer read 2.0 ps on
-the same layout. The ECO's whole sign-off is run eco-slice-signoff-1.
+the same layout.
+
+The rest of the groups, apart
+-----------------------------
+
+The layout was rebuilt at commit 98df06f with the same figures (437 added,
+221 resized; setup +113.5, hold +2.0 ps at FF in the router's timer), and
+every other group of ``signoff/stager_slice_eco.toml`` ran on it apart,
+beside the top's whole base run (``-j 2``): run ``eco-slice-t3`` (16 groups,
+in 79 minutes) and run ``eco-slice-t4`` (the audit, bench, coverage and
+mutants, in 39 minutes).
+
+.. code-block:: text
+
+   eco-slice-t3
+   PASS  size, structure, design, grid, frozen, lvs, crossings, equiv, placement,
+         macros, routing, rtl, power, ir, gatesim, drc
+   frozen ports/pins/pin_order/outline/clock_tree/logic/placement pass 0 changes
+   power total pass 43.14 mW on the run test=workload, mode func, corner TT
+   ir drop/VDD pass 0.79914 % (at most 1); ir drop/VSS pass 0.80429 %
+   drc deck pass ran 258 rules (45 of 224 windows)
+   figures: cells_added=437 cells_resized=221 cells_removed=0 cells_moved=0 nets_rerouted=3085
+            die_area_um2=20222.6 router_violations=0
+
+   eco-slice-t4
+   PASS  lock, bench, coverage, mutants, exceptions, constrained, clocks, sdc
+   ERROR goals   this run measured no figure die_area_um2
+
+With the groups of eco-slice-t2, every check of the ECO slice has passed in
+a run of some groups; ``goals`` errs in such runs only because they measure
+no die area (t3 measured 20,222.6 um2, within the goal's 19,500 to 20,400,
+and t2 measured 658 changed cells, within 1,131). Runs of some groups sign
+nothing off: the ECO slice's whole run is recorded separately, if made.

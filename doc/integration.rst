@@ -275,7 +275,36 @@ Power
 The top's mesh on M8 and M9 is fed at bump sites about 50 um apart over the
 whole outline. The stager's static IR drop limit of 2.5% a rail is measured
 from those sites and is shared out between the top and the slices (Plan,
-Power grid). The drop in the package and bumps is outside it.
+Power grid): at most 1.5% in the top's mesh and 1.0% inside a slice. The
+drop in the package and bumps is outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and revision
+     - Power on the workload at TT
+     - Static IR drop, VDD and VSS
+     - Run
+   * - Slice, base
+     - 43.12 mW
+     - 0.81% and 0.82% of its 1.0%
+     - slice-signoff-5
+   * - Slice, ECO
+     - 43.14 mW, 33.3 mW of it in the SRAMs' Liberty figures
+     - 0.80% and 0.80%
+     - eco-slice-t3 (groups apart)
+   * - Top, base
+     - 361.6 mW (run stager-signoff-3, on the layout before the hold cell recovery)
+     - 0.99% and 0.89% of its 1.5% (run stager-signoff-3)
+     - stager-signoff-3
+   * - Top, ECO
+     - not judged
+     - not judged
+     -
+
+The top's sign-off counts each slice's power only as its Liberty view
+states it, so the top's figures are estimates at the slices, and the
+slice's own drop comes on top of the top's.
 
 Scan
 ----

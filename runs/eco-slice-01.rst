@@ -127,4 +127,5 @@ With the groups of eco-slice-t2, every check of the ECO slice has passed in
 a run of some groups; ``goals`` errs in such runs only because they measure
 no die area (t3 measured 20,222.6 um2, within the goal's 19,500 to 20,400,
 and t2 measured 658 changed cells, within 1,131). Runs of some groups sign
-nothing off: the ECO slice's whole run is recorded separately, if made.
+nothing off: the ECO slice's whole run is eco-slice-signoff-1, which
+gives ``SIGNOFF PASS``.

@@ -50,3 +50,4 @@ eco-stager-01,stager,c870cd8 (rebuilt at 98df06f),eco (final),24.0,0.0,4.9,,0,72
 eco-project-1,both,ECO layouts of eco-slice-01 and eco-stager-01 (98df06f),project checks of the ECO,24.0,,2.0,,,,,"eco-changes PASS (1.74% slice, 0.79% top; none removed or moved); hold cells 4.01%/3.09%; flat timing at 10 ps no negative slack (setup +24.0 SS, hold +2.0 FF); clock arrival slices after top 4.1/15.2/22.3 ps, global skew 81.0 SS; handoff and view-summary PASS"
 eco-slice-t3/t4,stager_slice (ECO),layout of eco-slice-01 rebuilt at 98df06f,signoff (groups apart),,,,,0,6416,38165,"all groups but goals PASS apart (t2 t3 t4); frozen 0 changes; 43.14 mW; IR 0.80/0.80%; goals err only for no die area in a run of some groups"
 stager-signoff-4,stager,98df06f (clean clone),signoff (whole; stopped),45.6,0.0,9.6,,0,,54093,"no verdict: stopped after about 6 h of sign-off at -j 4 as the second SS audit (func) began; 24 groups PASS incl. drc (0 judged markers) and slack; sdc clocks exceptions constrained ir routing goals not ended; whole run needs about 9.5 h alone"
+eco-slice-signoff-1,stager_slice (ECO),98df06f (clean clone),signoff (whole),119.2,0.0,0.68,,0,6416,38165,"SIGNOFF PASS (29 passed) in 43 minutes at 8 cores; 10 ps hold and 100 ps transition judged; worst slew 95.7 ps; 658 cells changed (goal 1131); 43.14 mW; IR 0.80/0.80%"

@@ -19,3 +19,24 @@ stager_slice,setup_slack_ns,0.136639
 stager_slice,synth_cells,27992
 stager_slice,timed_endpoints,32914
 stager_slice,wire_length_um,414667
+stager_slice_eco,bench_chunk_latency_cycles,11
+stager_slice_eco,bench_cycles,1919
+stager_slice_eco,bench_ring_beats_per_cycle,1
+stager_slice_eco,bench_rows_per_cycle,1
+stager_slice_eco,bench_shared_ring_beats_per_cycle,1
+stager_slice_eco,bench_shared_rows_per_cycle,0.75
+stager_slice_eco,bench_transpose_depth,16
+stager_slice_eco,bench_transposed_rows_per_cycle,1
+stager_slice_eco,cell_area_um2,6416.29
+stager_slice_eco,core_area_um2,19610.4
+stager_slice_eco,die_area_um2,20222.6
+stager_slice_eco,eco_cells_changed,658
+stager_slice_eco,excepted_endpoints,0
+stager_slice_eco,exceptions,2
+stager_slice_eco,hold_slack_ns,0.000684
+stager_slice_eco,period_ns,1
+stager_slice_eco,power_mw,43.1411
+stager_slice_eco,setup_slack_ns,0.119171
+stager_slice_eco,synth_cells,27992
+stager_slice_eco,timed_endpoints,32914
+stager_slice_eco,wire_length_um,416803

@@ -48,9 +48,9 @@ Groups
 The run gave no verdict. It was stopped at 21:05, after about 6 hours
 of sign-off, when its second audit session (the functional mode at
 SS) had just begun: that session needs about as long as the first, near
-three hours, and the session of work on the machine would have ended
-before it. Every group that had ended passed, among them DRC with no marker
-in a judged rule (the 48 M4.S.2 and 5 V0.M1.AUX.3 markers of
+three hours, which the time left on the machine did not hold. Every
+group that had ended passed, among them DRC with no marker in a judged
+rule (the 48 M4.S.2 and 5 V0.M1.AUX.3 markers of
 stager-signoff-3 are gone) and slack. Still open were ``sdc``, ``clocks``,
 ``exceptions`` and ``constrained`` (the audit), ``ir`` and ``routing``,
 whose jobs had not started, and ``goals``. The top is not signed off.
@@ -106,6 +106,6 @@ the function groups under swap, the two audit sessions one after the other
 (about 3 hours each), and the IR drop and routing jobs after them. At
 ``-j 8`` it does not fit 47 GB of memory. Neither audit session is near its
 time-out, so their checks are no ``tool:`` rows; what is missing is a whole
-run of about 9.5 hours alone on the machine, which a session of 8 hours does
-not hold. The 512 ``ring_data`` inputs took most of each audit pass (5 to 13 ports
-a minute, against about 300 a minute for the 2,048 array outputs).
+run of about 9.5 hours alone on the machine. Shortening the audit is the
+lever: the 512 ``ring_data`` inputs took most of each audit pass (5 to 13
+ports a minute, against about 300 a minute for the 2,048 array outputs).

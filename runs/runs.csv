@@ -51,3 +51,4 @@ eco-project-1,both,ECO layouts of eco-slice-01 and eco-stager-01 (98df06f),proje
 eco-slice-t3/t4,stager_slice (ECO),layout of eco-slice-01 rebuilt at 98df06f,signoff (groups apart),,,,,0,6416,38165,"all groups but goals PASS apart (t2 t3 t4); frozen 0 changes; 43.14 mW; IR 0.80/0.80%; goals err only for no die area in a run of some groups"
 stager-signoff-4,stager,98df06f (clean clone),signoff (whole; stopped),45.6,0.0,9.6,,0,,54093,"no verdict: stopped after about 6 h of sign-off at -j 4 as the second SS audit (func) began; 24 groups PASS incl. drc (0 judged markers) and slack; sdc clocks exceptions constrained ir routing goals not ended; whole run needs about 9.5 h alone"
 eco-slice-signoff-1,stager_slice (ECO),98df06f (clean clone),signoff (whole),119.2,0.0,0.68,,0,6416,38165,"SIGNOFF PASS (29 passed) in 43 minutes at 8 cores; 10 ps hold and 100 ps transition judged; worst slew 95.7 ps; 658 cells changed (goal 1131); 43.14 mW; IR 0.80/0.80%"
+release-stager_slice,stager_slice,98df06f (clean clone),signoff --release (whole),,,,,,,,"SIGNOFF PASS stager_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults"

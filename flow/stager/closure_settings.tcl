@@ -54,4 +54,14 @@ set vt_recovery_rounds 10
 set route_time_limit 2400
 
 # finish
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Decap cells fill the wide gaps, from the widest down, and the fillers the
+# rest. The top's strip is mostly free rows: with the fillers alone it took
+# 1.29 million fill instances, and its routed database grew from 140 to
+# 441 MB; with the decaps first it takes 166,600 and 179 MB. The sign-off
+# sizes its timing sessions by the database.
+set fill_cells {
+  DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_SL
+  DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_SL
+  DECAPx1_ASAP7_75t_L DECAPx1_ASAP7_75t_SL
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -44,9 +44,15 @@ BUILD = build
 # run fits the machine's 47 GB: the slice's whole run fitted at 8 (run
 # slice-signoff-4); the top's at 8 went past 47 GB once mutants (15 GB), the
 # RTL check (11 GB) and the spread of points (9 GB) ran beside the audit and
-# LVS, so the top runs at 4. SIGNOFF_FLAGS may add --record
+# LVS. At 4 (run stager-signoff-4) the top peaked at 47 GB and 45 GB of swap
+# while the mutation check's two large proofs (26 GB each) ran, and its
+# timing sessions ran one at a time with cores free, as the sign-off admits
+# a session on the layout only while its estimate (22 times the database)
+# fits beside its own process. With the top's database 2.5 times smaller
+# (decap fill) two or more fit; 6 cores then hold both modes' audit
+# sessions beside the DRC windows. SIGNOFF_FLAGS may add --record
 SIGNOFF_CORES = 8
-STAGER_SIGNOFF_CORES = 4
+STAGER_SIGNOFF_CORES = 6
 SIGNOFF_FLAGS =
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 STAMP = python3 flow/common/stamp.py

@@ -49,10 +49,13 @@ BUILD = build
 # timing sessions ran one at a time with cores free, as the sign-off admits
 # a session on the layout only while its estimate (22 times the database)
 # fits beside its own process. With the top's database 2.5 times smaller
-# (decap fill) two or more fit; 6 cores then hold both modes' audit
-# sessions beside the DRC windows. SIGNOFF_FLAGS may add --record
+# (decap fill) several fit, but at 6 cores the two audit sessions (three
+# hours each, one thread) still waited 20 minutes in, behind the gate-level
+# model's compile (4 cores) and the mutation check's two proofs, which run
+# at any core count. At 10 they start beside them; the proofs still set the
+# peak. SIGNOFF_FLAGS may add --record
 SIGNOFF_CORES = 8
-STAGER_SIGNOFF_CORES = 6
+STAGER_SIGNOFF_CORES = 10
 SIGNOFF_FLAGS =
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 STAMP = python3 flow/common/stamp.py

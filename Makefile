@@ -267,14 +267,13 @@ slice: place-stager_slice picture-stager_slice
 slice-signoff: signoff-stager_slice picture-routed-stager_slice
 
 # every level from the RTL to GDS and its whole sign-off, one level at a
-# time, then the project's own checks of the routed design; then the ECO
-# revision of each level on the routed base, its whole sign-off, its
-# equivalence with the RTL and the project's checks of the ECO
+# time (each top target runs its slice's whole sign-off first), then the
+# project's own checks of the routed design; then the ECO revision of each
+# level on the routed base, its whole sign-off, its equivalence with the
+# RTL and the project's checks of the ECO
 signoff:
-	$(MAKE) slice-signoff
 	$(MAKE) stager-signoff
 	$(MAKE) project-checks scan-shift-stager_slice scan-shift-stager histograms-stager_slice histograms-stager
-	$(MAKE) signoff-eco-stager_slice
 	$(MAKE) signoff-eco-stager
 	$(MAKE) equiv-eco-stager_slice equiv-eco-stager eco-checks
 

@@ -103,10 +103,16 @@ signoff/stager_eco.toml: signoff/stager.toml scripts/eco_config.py
 signoff-eco-stager_slice: signoff/stager_slice_eco.toml gds-eco-stager_slice $(ECO)/stager_slice/stager_slice.shift.sdc
 	signoff run signoff/stager_slice_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-eco-stager: signoff/stager_eco.toml gds-eco-stager $(ECO)/stager/stager.shift.sdc
+# the ECO top after the ECO slice's whole run in the same build, whose
+# report the top's check of its levels and its power read
+signoff-eco-stager:
+	$(MAKE) signoff-eco-stager_slice
+	$(MAKE) signoff-eco-stager-run
+
+signoff-eco-stager-run: signoff/stager_eco.toml gds-eco-stager $(ECO)/stager/stager.shift.sdc
 	signoff run signoff/stager_eco.toml -j $(STAGER_SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff-eco-stager_slice signoff-eco-stager
+.PHONY: signoff-eco-stager_slice signoff-eco-stager signoff-eco-stager-run
 
 # the project's checks of the ECO revision: cells added and resized, hold
 # cells, and flat timing and clock arrival across both levels at the ECO's

@@ -102,11 +102,14 @@ doc/stager_centre.png: $(BUILD)/stager/$(lastword $(stager_FINISH)).odb flow/sta
 picture-routed-stager: doc/stager_centre.png
 
 # the routed top to GDS, its picture and a whole sign-off run. The top is
-# signed off on the routed slice: the slice's GDS and views are made first,
-# in a make of their own, since the top's rules choose the slice's views
-# (or the stand-in) when make reads them.
+# signed off after the slice's own whole run in the same build: the top's
+# check of its levels reads that run's report (same GDS and RTL), and its
+# power and IR drop take each slice copy's power from it. slice-signoff
+# makes the slice's GDS and views first, in a make of their own, since the
+# top's rules choose the slice's views (or the stand-in) when make reads
+# them.
 stager-signoff:
-	$(MAKE) gds-stager_slice views-stager_slice
+	$(MAKE) slice-signoff
 	$(MAKE) stager-signoff-run
 
 stager-signoff-run: gds-stager-full picture-routed-stager

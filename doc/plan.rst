@@ -550,6 +550,12 @@ slices' heights across the whole width, through the channels and the
 margins. Each slice's origin lies on the M6 track grid, so its bands line up
 with those of the top.
 
+The strip's rows are mostly free: the top's cells take 7,228 um² of the
+57,643 um² of core outside the slices (run stager-signoff-5). The free sites are filled with decap cells, DECAPx10 down to DECAPx1,
+and the fillers only where those do not fit. With fillers alone the fill
+was 1.29 million instances and made the routed database two and a half
+times its unfilled size; with the decaps it is 166,600 (run stager-22).
+
 Clocks
 ------
 

@@ -97,6 +97,10 @@ From ``report.json`` of the run:
 The timing figures equal those of stager-signoff-4 on the old fill: the
 decap cells changed no net.
 
+The run was started with ``--record`` and wrote its 23 figures to
+``runs/signoff.csv`` in the clone; they are not committed, since its power
+figure leaves the slices out and a later run would be compared with it.
+
 Time and memory
 ---------------
 

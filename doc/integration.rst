@@ -294,12 +294,10 @@ drop in the package and bumps is outside it.
      - 0.80% and 0.80%
      - eco-slice-t3 (groups apart)
    * - Top, base
-     - 361.6 mW with the slices' power (run stager-signoff-3, on the layout
-       before the hold cell recovery); the top's own cells 16.27 mW
-       (stager-signoff-5, whose build held no slice run)
-     - 0.99% and 0.89% of its 1.5% with the slices' power (stager-signoff-3);
-       0.70% without it (stager-signoff-5)
-     - stager-signoff-3, stager-signoff-5
+     - 361.21 mW, of which 344.94 mW in the eight slices (43.12 mW each)
+       and 16.27 mW in the top's own cells
+     - 0.99% of its 1.5% on the worse rail
+     - top-levels (a working run of those groups after slice-signoff-6)
    * - Top, ECO
      - not judged
      - not judged

@@ -56,3 +56,4 @@ stager-22,stager,9961b8a (decap fill),final,38.8,0.0,10.1,,,7228,54093,"fill 166
 stager-signoff-5,stager,12930b5 flows; run at 448fb26 (clean clone),signoff (whole),45.6,0.0,9.6,,0,7228,54093,"SIGNOFF FAIL: 28 passed, levels failed (no slice run in the build; power and IR without the slices' power: 16.27 mW, 0.70%); audit, routing, IR, DRC and goals PASS; 3 h 39 min at -j 10; peak 48 GB and 43 GB swap"
 eco-project-2,both,12930b5 (decap fill at the top),ECO top and project checks,23.8,,2.0,,,,,"ECO top flow +24.0/+4.9 ps, 48 added 380 resized (0.79%); hold cells 4.01%/3.09%; ECO flat timing +23.8 SS, +2.0 FF at 10 ps; equiv-eco-stager EQUIVALENT; base project-checks PASS (flat +38.8/+2.7)"
 slice-signoff-6,stager_slice,12930b5 flows; run at 448fb26 (clean clone of stager-signoff-5),signoff (whole),136.6,0.0,1.8,,0,,37728,"SIGNOFF PASS (28 passed) in 49 minutes at 8 cores, in the top's build; figures as slice-signoff-5"
+top-levels,stager,build of stager-signoff-5 after slice-signoff-6,signoff --only levels power ir (working run),,,,,,,,"levels PASS; power 361.21 mW (slices 344.94); IR drop 0.99% of 1.5%"

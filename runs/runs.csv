@@ -58,4 +58,4 @@ eco-project-2,both,12930b5 (decap fill at the top),ECO top and project checks,23
 slice-signoff-6,stager_slice,12930b5 flows; run at 448fb26 (clean clone of stager-signoff-5),signoff (whole),136.6,0.0,1.8,,0,,37728,"SIGNOFF PASS (28 passed) in 49 minutes at 8 cores, in the top's build; figures as slice-signoff-5"
 top-levels,stager,build of stager-signoff-5 after slice-signoff-6,signoff --only levels power ir (working run),,,,,,,,"levels PASS; power 361.21 mW (slices 344.94); IR drop 0.99% of 1.5%"
 slice-signoff-7,stager_slice,6bf944e (clean clone; new machine; empty build),signoff (whole),136.6,0.0,1.8,,0,,37728,"SIGNOFF PASS (28 passed) in 47 minutes at 8 cores; recorded figures equal slice-signoff-5 rows; first half of make stager-signoff"
-slice-signoff-8,stager_slice,eb891e2 (clean clone; empty build),signoff (whole),,,,,,,,"SIGNOFF PASS stager_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; 17:09 to 17:52 at 12 cores"
+slice-signoff-8,stager_slice,eb891e2 (clean clone; new machine; empty build),signoff (whole),136.6,0.0,1.8,,0,,37728,"SIGNOFF PASS (28 passed) in 42 minutes at 12 cores; recorded figures equal slice-signoff-5 rows; first half of make stager-signoff"

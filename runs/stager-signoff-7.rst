@@ -1,10 +1,19 @@
-stager-signoff-7: whole sign-off of stager from a clean clone of eb891e2
-========================================================================
+stager-signoff-7: the top's whole sign-off passes
+=================================================
 
-A clean clone of commit eb891e2, on a machine with an empty build folder, ran
-the whole sign-off of ``stager`` with ``--record`` at 10 cores, from 17:52 to 21:43.
-This record was written from the verdict block that the run printed, copied
-below as it stands; the figures that ``--record`` wrote are in runs/signoff.csv.
+A clean clone of commit eb891e2, on a machine with an empty build folder,
+ran both halves of ``make stager-signoff`` on one build: the slice's flow
+and its whole run (slice-signoff-8, ``SIGNOFF PASS``, 17:05 to 17:52),
+beside the top's flow to GDS and its picture (17:09 to 17:20), then the
+top's whole run, ``make stager-signoff-run SIGNOFF_FLAGS=--record`` at 10
+cores (``STAGER_SIGNOFF_CORES``), from 17:52 to 21:43: 3 hours 51 minutes.
+The layout, flows and checks are those of commit 21f13ba (the later commits
+change only records and documents).
+
+Verdict
+-------
+
+The block below is the verdict as the run printed it, with its notes.
 
 .. code-block:: text
 
@@ -68,3 +77,43 @@ below as it stands; the figures that ``--record`` wrote are in runs/signoff.csv.
    N/A   record       23 figures were written to runs/signoff.csv, not compared
    figures: bench_ring_beats_per_cycle=1 bench_rows_per_cycle=1 bench_shared_ring_beats_per_cycle=1 bench_shared_rows_per_cycle=0.75 bench_chunk_latency_cycles=11 bench_transposed_rows_per_cycle=1 bench_transpose_depth=16 bench_cycles=1919 synth_cells=37642 die_area_um2=2.2157e+05 core_area_um2=2.1942e+05 cell_area_um2=7228.5 wire_length_um=5.3627e+05 power_mw=361.21 period_ns=1 setup_slack_ns=0.045579 hold_slack_ns=0.00959 timed_endpoints=31826 exceptions=21 excepted_endpoints=320 max_delays_ns=1 multicycles=3 transposed_issue_share=1
    SIGNOFF PASS stager: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+What it settles
+---------------
+
+``SIGNOFF PASS`` for ``stager``, with ``levels`` passing on the slice's
+run in the same build (slice-signoff-8 on the same GDS and RTL). This
+closes the failure of stager-signoff-5, whose build lacked the slice's run.
+Figures from the run's report: setup +45.6 ps at SS (func), hold +9.6 ps
+at FF, no pin over its slew or capacitance limit (worst slew 91.6 ps at a
+slice's clock pin, SS), IR drop 0.99% on VDD and 0.89% on VSS against 1.5%,
+power 361.21 mW with each slice counted at the 43.12 mW of its own run,
+mutants 30 of 30 and 20 of 20 caught (no survivor in the top's draw), DRC
+with no marker in a judged rule on 448 of the 2,240 windows.
+
+The ``exceptions`` group notes that the multicycle path to ``scan_out`` in
+the functional mode (constraints/stager.func.sdc, lines 70 and 72) is not
+proved by the command and needs the project's proof or assertion. The
+project has neither: its reason, in the constraints document, rests on the
+test procedure (``scan_out`` is read only while shifting). This is listed
+under Open in the README.
+
+Where the time went
+-------------------
+
+The SS audit sessions (modes func and shift, one thread each) were the
+long pole, as in stager-signoff-5. Both started at 18:19, 27 minutes into
+the run; shift ended at 21:21 (3 hours 2 minutes) and func at 21:41 (3
+hours 22 minutes). Their output (audit.tsv in the run's timing folder),
+read while they worked, shows two passes over the port bits, 2,715 in func
+and 2,769 in shift. The first pass reached 2,400 port bits in about 70
+minutes; the 512 bits of ``ring_data`` and the 54 ``scan_out`` bits then
+went at 7 to 21 bits a minute, and one ``scan_out`` bit took over four
+minutes. The second pass repeated that shape. The longer session ended 1
+hour 38 minutes inside the 5 hours that ``patience = 5`` gives it.
+
+Memory: the machine has 48 GB and 76 GB of swap. At 18:51, while the
+mutation check's two proofs (14 GB and 11 GB) and the command's own
+process (up to 28 GB) ran beside the audit, 48.3 GB of memory and 51.5 GB
+of swap were in use, and the machine paged hard; the audit's rate in that
+hour was the lowest of the run. No process was killed.

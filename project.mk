@@ -109,6 +109,10 @@ clock-skew-bad: $(SLICE_LAYOUT) tests/cases/clock_skew_late_gate.sdc
 	! python3 scripts/clock_skew.py $(foreach macro,$(stager_slice_BLACK_BOXES),--macro $(macro)) \
 	  SS=$(BAD_DIR)/late_gate.tsv > $(BAD_DIR)/clock_skew.rpt
 	grep "^FAIL SS clk: global skew" $(BAD_DIR)/clock_skew.rpt
+	$(call flat_session,$(BAD_DIR)/late_port_register.rpt,stager_slice,func_SS,$(SLICE_FINAL).v,$(SLICE_FINAL).spef,,tests/cases/clock_skew_late_port_register.sdc)
+	! python3 scripts/clock_skew.py $(foreach macro,$(stager_slice_BLACK_BOXES),--macro $(macro)) \
+	  SS=$(BAD_DIR)/late_port_register.tsv > $(BAD_DIR)/clock_skew_port.rpt
+	grep "^FAIL SS clk: 1 of [0-9]* port registers beyond 30 ps" $(BAD_DIR)/clock_skew_port.rpt
 
 vt-share-bad: $(TOP_FINAL).v $(SLICE_FINAL).v tests/cases/vt_share_slice_slvt.sed
 	mkdir -p $(BAD_DIR)

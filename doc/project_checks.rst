@@ -27,7 +27,7 @@ read.
      - Clock arrivals written by the functional sessions of ``flat-timing``
      - Port registers and the registers on both sides of the slice pins lie
        within the port window of the mean arrival, and the global skew is
-       at most twice that window
+       at most 10% of the period
    * - ``vt-share``
      - Final netlists of both levels
      - SLVT cells are at most 32% of the cells of each level and of the
@@ -102,27 +102,28 @@ that carry a clock or a constant in the mode are left out.
      - Value
      - Source
    * - Port window ``W``
-     - 5% of the clock's period, at least 30 ps: 50 ps for ``clk`` and
-       500 ps for ``reg_clk``
-     - Port skew rule of sign-off's timing checks for ASAP7
+     - 30 ps for every clock
+     - Register skew allowed at ports in the port budgets (Slice
+       constraints, Port budgets; Top constraints, Clocks after the tree)
    * - Port registers
      - Within ``W`` of the mean arrival of their clock's registers over both
        levels
-     - The same rule. Plan (Clocks): the ring port registers along the die
-       stay within the port skew limit
+     - The same budgets. Plan (Clocks): the ring port registers along the
+       die stay within the port skew limit
    * - Registers across the slice pins
      - Within ``W`` of the same mean
      - Plan (Clocks): the slice's registers and the column registers above
        it see the same clock edge
    * - Global skew, registers and SRAM clock pins of both levels
-     - At most ``2W``, 100 ps for ``clk``
-     - Every sink within ``W`` of that one edge
+     - At most 10% of the period, 100 ps for ``clk``
+     - Twice the port skew rule of sign-off's timing checks for ASAP7
+       (5% of the period)
 
 The report also gives, for each corner, the range of arrivals of the top's
 registers, the slices' registers, the SRAMs and the slices' clock pins, the
 mean latency of each slice's registers behind its clock pin, and the offset
 between the two levels' means. Only the functional mode is checked, since
-scan shift runs on the same tree at 100 MHz, where ``W`` is 500 ps.
+scan shift runs on the same tree at 100 MHz, with ten times the period.
 
 Threshold mix
 -------------
@@ -207,6 +208,11 @@ line that names it.
      - ``clock_skew_late_gate.sdc`` gives one transpose element's clock gate
        150 ps of delay in the slice alone, functional mode, SS
      - ``FAIL SS clk: global skew``
+   * - ``clock-skew-bad``
+     - ``clock_skew_late_port_register.sdc`` gives the clock pin of the
+       slice's ``skid_half`` output register 55 ps of wire delay in the
+       same session
+     - ``FAIL SS clk: 1 of`` ... ``port registers beyond 30 ps``
    * - ``vt-share-bad``
      - ``vt_share_slice_slvt.sed`` turns every logic cell of a copy of the
        slice's netlist but its flops into SLVT

@@ -3,10 +3,10 @@ import argparse
 import statistics
 import sys
 
-# port skew rule of sign-off's timing checks on ASAP7: 5% of the period,
-# and never less than 30 ps
-PORT_SKEW_SHARE = 0.05
-PORT_SKEW_FLOOR_PS = 30.0
+# the port budgets of both levels allow 30 ps of register skew; the global
+# limit is twice the port skew rule of sign-off's timing checks on ASAP7
+PORT_WINDOW_PS = 30.0
+GLOBAL_SKEW_SHARE = 0.10
 
 
 def read_arrivals(path, macros):
@@ -49,11 +49,12 @@ def main():
 
     misses = []
     print("Clock arrival at register and SRAM clock pins, midway between early and late (ps)")
-    print(f"Port window W: {100 * PORT_SKEW_SHARE:.0f}% of the period, at least {PORT_SKEW_FLOOR_PS:.0f} ps "
-          "(port skew rule of sign-off's timing checks for ASAP7).")
+    print(f"Port window W: {PORT_WINDOW_PS:.0f} ps, the register skew that the port budgets allow "
+          "(Slice constraints, Port budgets; Top constraints, Clocks after the tree).")
     print("Port registers and registers across block pins lie within W of the mean register arrival "
           "(Plan, Clocks: one clock edge for the slices' registers and the column registers above them).")
-    print("Global skew over registers and macros is at most 2W.")
+    print(f"Global skew over registers and macros is at most {100 * GLOBAL_SKEW_SHARE:.0f}% of the period "
+          "(twice the port skew rule of sign-off's timing checks for ASAP7).")
     for item in options.arrivals:
         corner, _, path = item.partition("=")
         try:
@@ -71,7 +72,8 @@ def main():
                 misses.append(f"{corner} {clock}: no register clock pins")
                 continue
             mean = statistics.mean(sink["arrival"] for sink in registers)
-            window = max(PORT_SKEW_SHARE * period, PORT_SKEW_FLOOR_PS)
+            window = PORT_WINDOW_PS
+            skew_limit = GLOBAL_SKEW_SHARE * period
             arrivals = [sink["arrival"] for sink in mine]
             skew = max(arrivals) - min(arrivals)
 
@@ -101,9 +103,9 @@ def main():
                     print(f"  block registers after {design} registers, means: {statistics.mean(below) - statistics.mean(own):.1f} ps")
 
             print(f"  insertion delay {min(arrivals):.1f} to {max(arrivals):.1f}, global skew {skew:.1f} "
-                  f"(limit {2 * window:.0f}), mean register arrival {mean:.1f}")
-            if skew > 2 * window:
-                misses.append(f"{corner} {clock}: global skew {skew:.1f} ps, limit {2 * window:.0f} ps")
+                  f"(limit {skew_limit:.0f}), mean register arrival {mean:.1f}")
+            if skew > skew_limit:
+                misses.append(f"{corner} {clock}: global skew {skew:.1f} ps, limit {skew_limit:.0f} ps")
             kinds = [("port", "port registers")] + ([("boundary", "registers across block pins")] if pins else [])
             for flag, name in kinds:
                 group = [sink for sink in registers if flag in sink["flags"]]

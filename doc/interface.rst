@@ -33,10 +33,13 @@ Clocks and resets
 Every control register (valid bits, states, counters and pointers) is reset
 synchronously from its own domain's synchronizer. Data registers whose
 contents a valid bit qualifies are not reset.
-The core domain leaves reset at the second rising edge of ``clk`` after
-``rst_n`` is sampled high, and the register ring domain likewise on
-``reg_clk``. Transfers offered at a port before its domain has left reset
-are ignored, as described for each port below.
+If the synchronizer's first flop samples ``rst_n`` high at edge ``e``, the
+core domain leaves reset at edge ``e + 2``. A beat is first taken at edge
+``e + 2``, ``credit_return`` is first high after edge ``e + 3``, and
+``desc_ready`` after edge ``e + 4``. The register ring domain likewise takes
+its first flit at edge ``e + 2`` of ``reg_clk``, with ``e`` counted from its
+own synchronizer. Transfers offered at a port before its domain has left
+reset are ignored, as described for each port below.
 
 Top-level ports
 ---------------
@@ -215,10 +218,12 @@ Credits return on the SRAM write, not when a chunk's rows are free again.
 When a descriptor with the release flag set has issued its last row, the
 stager drives ``credit_release`` high for one cycle with
 ``credit_release_tag = {generation, tag}``. At most one release is reported
-a cycle. The report leaves two cycles after the last row is issued, so it
-can be seen before that row appears on ``array_valid``. It is still safe to
-act on at once, because the row's SRAM read happens before any beat sent in
-answer to the report can reach a slice. After it, the sender may write new data into that chunk's rows and
+a cycle. ``credit_release`` is high in the cycle after the sequencer
+registers the chunk's last read. If a direct chunk's last row is on
+``array_valid`` after edge ``t``, the report is high after edge ``t - 4``,
+and after ``t - D - 4`` for a transposed chunk (see Transposed issue). It is
+still safe to act on at once, because the row's SRAM read happens before any
+beat sent in answer to the report can reach a slice. After it, the sender may write new data into that chunk's rows and
 may send the tag's next chunk in the same generation. Data written into the
 rows of a chunk that has not been released, or beats of a generation whose
 previous chunk has not been released, are the sender's fault.
@@ -355,6 +360,8 @@ for lanes ``l = Dp`` to ``Dp+D-1`` in increasing order. The output row for
 lane ``l`` of block ``b`` carries, in its 16-bit element ``i``, lane ``l`` of
 row ``16b+i`` of the chunk. The array loads one block while it drains the
 last, so a transposed chunk delivers ``D/16`` of a row a cycle.
+At depth 8 the eight rows of each pass leave on consecutive cycles, followed
+by eight empty cycles.
 After the last block of a transposed chunk, the sequencer leaves the slots
 in which the array still drains empty before it issues an untransposed row,
 so transposed and direct rows never meet at the output.
@@ -409,10 +416,14 @@ for a write). Responses are passed on unchanged. The ring master keeps one
 request open on the ring at a time.
 
 A request to a node register is answered in the slots of the request: the
-response leaves with the one-cycle delay of a passed flit. A request to a core register opens a request and
+response leaves with the one-cycle delay of a passed flit. Requests answered
+with status 1 or 3 without reaching the core are answered in their own slots
+in the same way. Any other request to a core register opens a request and
 acknowledge handshake with the core domain through two-flop synchronizers,
 and its slots leave empty. The response is sent when the handshake closes,
-starting in the first cycle in which no flit arrives. A further request for
+starting in the first cycle in which no flit arrives. A core access already
+open when the node sees the flag (see Core reset alone) is answered with
+status 1 in the first cycle in which no flit arrives. A further request for
 the node while a core access is open is answered with status busy. Such a
 request can only come from a master that breaks the one-request rule, and
 its busy answer leaves in its own slots unless the core access's data flit
@@ -452,7 +463,9 @@ Registers
      - read
      - 0x0000
      - ``{peer[3:0], generation, tag[4:0]}`` in bits ``[9:0]`` of the first
-       beat error since ``STATUS.beat_error`` was last clear.
+       beat error since ``STATUS.beat_error`` was last clear. While
+       ``STATUS.beat_error`` is clear it holds the last value recorded (0
+       after a core reset).
    * - 0x03
      - ``ISSUED_ROWS``
      - core
@@ -484,7 +497,13 @@ Core reset alone
 
 A core reset clears every scoreboard entry, the descriptor queue, the skid
 queues, the in-flight beats, pending credits, the transpose arrays and the
-core registers. SRAM contents are kept but belong to no chunk. While the
+core registers. SRAM contents are kept but belong to no chunk.
+
+If the synchronizer's first flop samples ``rst_n`` low at edge ``a``, beats
+are ignored from edge ``a + 2``. ``credit_return``, ``credit_release`` and
+``desc_ready`` are low after edge ``a + 3``, and ``array_valid`` after edge
+``a + 4``. Beats and descriptors taken from edge ``a`` on are cleared with
+the rest of the state, and their data may still reach the SRAMs. While the
 core domain is in reset, ``ring_valid`` is ignored, ``desc_ready`` is low,
 ``credit_return``, ``credit_release`` and ``array_valid`` are low. After it
 the 32 initial credits go out. The register ring node goes on passing flits.
@@ -507,6 +526,10 @@ request that it holds, which gets no response. Flits arriving while the
 node is in reset are lost, and ``cfg_out_valid`` is low. A core access that
 was open completes in the core and is not answered. The core domain and the
 data path go on unaffected.
+
+For the first three ``reg_clk`` cycles after a register ring reset the node
+treats the core as in reset: requests for core registers are answered with
+status 1, and ``NODE_STATUS`` can read 1.
 
 Conflicts and order
 -------------------

@@ -88,11 +88,11 @@ this document names them.
    * - SRAM read, writes to that buffer blocked in this cycle
      - ``s + 3``
    * - ``credit_release`` for the last row of a releasing descriptor
-     - ``s + 3``
+     - ``s + 1``
    * - Row on ``array_data``
      - ``s + 5``
-   * - Column ``j`` of a transposed block whose last read is at ``s``
-     - ``s + 6 + j * 16 / D``
+   * - Column ``j`` of a transpose pass whose last read is at ``s``
+     - ``s + 6 + j``
    * - ``skid_half`` acts on the sequencer
      - 4 edges after the queue occupancy that raised it
    * - Descriptor taken at the west port reaches the queue
@@ -405,7 +405,7 @@ Bench case: chunk A (tag 1, generation 0, one row in buffer 0) is read with
 two passes and release. The bench's link partner sends the next chunk of
 tag 1, generation 0, into the same row on the first edge that the release
 report allows. Both passes of A must carry A's data, and ``credit_release``
-must rise exactly two edges before A's last row appears on ``array_valid``.
+must rise exactly four edges before A's last row appears on ``array_valid``.
 
 Initial credits while the partner is in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,7 +421,7 @@ after 5,106 states.
 
 Bench case: a core reset in mid-traffic, with the bench's link partner
 leaving reset at the edge at which the core domain does. Exactly 32 pulses
-must appear on ``credit_return`` after the reset, the first at the second
+must appear on ``credit_return`` after the reset, the first at the first
 edge after the core domain leaves reset, and none while it is in reset.
 
 Queue move blind to a place freed in the same cycle
@@ -529,18 +529,16 @@ These rules were decided while building the models. They complete the
 interface specification where it was silent or could be read two ways.
 
 1. ``credit_release`` for a releasing descriptor is driven at edge ``s +
-   3``, where ``s`` is the edge at which the sequencer registers the last
+   1``, where ``s`` is the edge at which the sequencer registers the last
    read of its last pass (for a transposed chunk, the last read of its last
-   block). That is the edge at which the read reaches the SRAMs, so a row
-   is never written while a read of it is on its way, whatever the link
-   partner's latency.
+   block).
 2. A descriptor for a chunk that takes rows, or a tag generation, still held
    by an earlier chunk must follow that chunk's release descriptor in the
    engine's program order. Descriptors of one tag issue in the order taken,
    so a descriptor taken ahead of the release it depends on blocks that
    release forever.
 3. The first of the 32 initial credits is driven on ``credit_return`` at the
-   second edge after the core domain leaves reset. The link partner's credit
+   first edge after the core domain leaves reset. The link partner's credit
    count must be out of reset by then, or the credits are lost. The minimum
    reset width of four cycles is longer than any message's time on the
    wires, so nothing sent before a core reset arrives after it.
@@ -572,26 +570,25 @@ interface specification where it was silent or could be read two ways.
    its entry, makes the chunk complete early and stops its later beats.
 10. ``ISSUED_ROWS`` counts rows read by the sequencer, so a transposed block
     at depth 8 counts twice.
-11. The columns of a transposed block leave ``output_stage`` from 6 edges
-    after the block's last read, one every ``16/D`` edges, which is the
+11. The ``D`` columns of each transpose pass leave ``output_stage`` on
+    consecutive edges from 6 edges after the pass's last read, which is the
     timing of finding R5 of the design review (issue + 21 to + 36 at depth
-    16). An untransposed row is
-    registered only at an edge ``s`` with ``s + 5`` later than the last
-    column, which leaves 16 empty slots after a transposed chunk at depth
-    16 and 15 at depth 8.
+    16). An untransposed row is registered only at an edge ``s`` with
+    ``s + 5`` later than the last column, which leaves ``D`` empty slots
+    after a transposed chunk.
 12. The write slot under ``skid_half`` is every cycle in which a
     free-running two-bit counter reads 3, so it comes within four cycles of
     ``skid_half`` being seen. ``skid_half`` counts beats that have reached
     the slice input register and are not yet written.
 
-The interface specification settles three of these differently, and the
-RTL follows it. The release report leaves two edges after the sequencer
+The release report of decision 1 leaves one edge after the sequencer
 registers the last read (Interface, Release report), since the beat that a
 partner sends in answer still needs four registers to reach an SRAM, which
-the read reaches one edge after the report. A place freed in an entry is
-taken by the queue from the next cycle, so a descriptor that was not yet in
-its entry can leave one empty cycle, as decision 7 already allows. A beat
-has no credit when 32 beats are taken and not yet counted (Interface,
-Credits), which drops every beat beyond the 32 that the queues can hold but
-does not see a partner that runs ahead of its credits while the queues
-drain.
+the read reaches two edges after the report. The interface specification
+settles two of the decisions differently, and the RTL follows it. A place
+freed in an entry is taken by the queue from the next cycle, so a descriptor
+that was not yet in its entry can leave one empty cycle, as decision 7
+already allows. A beat has no credit when 32 beats are taken and not yet
+counted (Interface, Credits), which drops every beat beyond the 32 that the
+queues can hold but does not see a partner that runs ahead of its credits
+while the queues drain.

@@ -372,12 +372,11 @@ Release and reuse
 Credits return on the SRAM write, so they say nothing about when a chunk's
 rows or its generation are free again. The release report does. If the
 sequencer registers the last row of a released chunk at edge ``e``, the slices
-read it from the SRAMs at ``e + 3``. The report passes the pipeline register
-toward the west at ``e + 1`` and leaves the west output register at
-``e + 2``. Even a partner that answers without a register puts the first new
-beat into the port register at ``e + 3``, so it is written at ``e + 6`` at the
-earliest, three cycles after the last read. The count, the states and the age
-row of the released pair are cleared at ``e``.
+read it from the SRAMs at ``e + 3``. The report leaves the west output
+register at ``e + 1``. Even a partner that answers without a register puts
+the first new beat into the port register at ``e + 2``, so it is written at
+``e + 5`` at the earliest, two cycles after the last read. The count, the
+states and the age row of the released pair are cleared at ``e``.
 
 A beat counted in the cycle of its generation's release is judged against the
 state before the release, so it is a beat error.
@@ -786,7 +785,8 @@ late 1.05 and early 0.95 on cell and net delays of data and clock paths.
      - 100 ps
 
 Synthesis maps to LVT. Timing repair may use SLVT, which stays at most 32% of
-cells, and hold buffers are taken from RVT.
+cells. Hold buffers are the LVT ``HB`` cells in the top's hold repair and in
+the ECO, and LVT buffers in the slice's base repair.
 
 Port budgets
 ~~~~~~~~~~~~

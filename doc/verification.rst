@@ -196,10 +196,10 @@ rising edge of the domain's clock.
 
 The Interface document (Resets) requires ``desc_ready``, ``credit_return``,
 ``credit_release`` and ``array_valid`` to be low while the core domain is in
-reset, and ``cfg_out_valid`` while the register ring node is. The domain
-leaves reset at the second rising edge after its reset is sampled high, so
-after a reset of at least four cycles these outputs must also be low at the
-first three edges at which the reset is sampled high. The Interface document
+reset, and ``cfg_out_valid`` while the register ring node is. If the
+synchronizer's first flop samples the reset high at edge ``e``, the domain
+leaves reset at edge ``e + 2``, so after a reset of at least four cycles
+these outputs must also be low after edges ``e`` to ``e + 2``. The Interface document
 requires no data output to be low in reset.
 
 A run passes when the wrapper prints ``FOUR STATE PASS`` and the testbench

@@ -180,7 +180,11 @@ module issue_sequencer #(
       gap_q <= '0;
       slot_q <= '0;
     end else begin
-      slot_q <= slot_q + 2'd1;
+      // the counter waits at the write slot while skid_half is low, so that
+      // the first cycle in which skid_half is seen leaves its slot empty
+      if (skid_half || slot_q != 2'd3) begin
+        slot_q <= slot_q + 2'd1;
+      end
       if (read_transposed) begin
         gap_q <= GAP_WIDTH'(TRANSPOSE_DEPTH);
       end else if (gap_q != '0) begin

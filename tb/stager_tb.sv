@@ -38,6 +38,7 @@ module stager_tb;
     longint      last_edge;
     longint      credited_cycle;
     longint      first_row_cycle;
+    longint      released_cycle;
     bit          complete;
     bit          released;
     bit          probe;
@@ -50,6 +51,7 @@ module stager_tb;
       last_edge = -1;
       credited_cycle = -1;
       first_row_cycle = -1;
+      released_cycle = -1;
     endfunction
   endclass
 
@@ -105,6 +107,7 @@ module stager_tb;
   int     transpose_depth;
   longint cycle_limit;
   int     failure_limit = 10;
+  longint partner_delay;
 
   logic          clk = 1'b0;
   logic          reg_clk = 1'b0;
@@ -292,6 +295,8 @@ module stager_tb;
 
   longint credits;
   longint min_credits;
+  longint credit_due[$];
+  longint partner_turnaround = 1;
   longint credit_pulses;
   longint beats_sent;
   longint uncertain_beats;
@@ -340,6 +345,7 @@ module stager_tb;
     release_events.delete();
     release_waits.delete();
     credits = 0;
+    credit_due.delete();
     min_credits = CREDITS;
     credit_pulses = 0;
     beats_sent = 0;
@@ -448,6 +454,37 @@ module stager_tb;
       row_taken[buffer][(chosen_base + i) % 256] = 1'b1;
     end
     row_pointer[buffer] = (chosen_base + rows) % 256;
+  endtask
+
+  // chunks planned ahead, so that their descriptors can be offered before their rows are free
+  function automatic chunk plan_chunk(int tag, bit generation, bit buffer, int base, int rows);
+    chunk c;
+    c = new();
+    c.id = chunk_count++;
+    c.tag = tag[4:0];
+    c.generation = generation;
+    c.buffer = buffer;
+    c.base_row = base[7:0];
+    c.rows = rows;
+    return c;
+  endfunction
+
+  task automatic claim(chunk c, longint timeout = 6000);
+    longint deadline;
+    deadline = cycle + timeout;
+    while (live[c.tag][c.generation] != null || !rows_free(c.buffer, int'(c.base_row), c.rows)) begin
+      if (cycle > deadline) begin
+        fail($sformatf("tag %0d generation %0d or rows %0d..%0d of buffer %0d not released within %0d cycles",
+                       c.tag, c.generation, c.base_row, int'(c.base_row) + c.rows - 1, c.buffer, timeout));
+        return;
+      end
+      @(cycle_done);
+    end
+    live[c.tag][c.generation] = c;
+    next_generation[c.tag] = ~c.generation;
+    for (int i = 0; i < c.rows; i++) begin
+      row_taken[c.buffer][(int'(c.base_row) + i) % 256] = 1'b1;
+    end
   endtask
 
   function automatic bit [31:0] make_header(bit [3:0] peer, bit [4:0] tag, bit generation, bit buffer,
@@ -661,7 +698,10 @@ module stager_tb;
     if (b.not_before > taken_at) begin
       return;
     end
-    if (credits <= 0 && !b.without_credit) begin
+    while (credit_due.size() > 0 && credit_due[0] <= taken_at) begin
+      void'(credit_due.pop_front());
+    end
+    if (credits - longint'(credit_due.size()) <= 0 && !b.without_credit) begin
       return;
     end
     if (urgent_beats.size() > 0) begin
@@ -899,6 +939,9 @@ module stager_tb;
     longint credited;
     credit_pulses++;
     credits++;
+    if (partner_turnaround > 1) begin
+      credit_due.push_back(cycle + partner_turnaround);
+    end
     if (credit_pulses > CREDITS + beats_sent + uncertain_beats) begin
       fail($sformatf("credit %0d returned, but only %0d beats were sent since reset", credit_pulses,
                      beats_sent + uncertain_beats));
@@ -923,6 +966,7 @@ module stager_tb;
       return;
     end
     c.released = 1'b1;
+    c.released_cycle = cycle;
     live[tag[4:0]][tag[5]] = null;
     for (int i = 0; i < c.rows; i++) begin
       row_taken[c.buffer][(int'(c.base_row) + i) % 256] = 1'b0;
@@ -1347,6 +1391,85 @@ module stager_tb;
     end
   endfunction
 
+  // shared buffer read as it fills: each chunk issues once its own beats are in
+  task automatic run_filling_buffer(output real ring_rate, output real row_rate);
+    localparam int CHUNKS = 56;
+    chunk      planned[CHUNKS];
+    descriptor reads[CHUNKS];
+    longint    earliest;
+    longint    deadline;
+    longint    from;
+    longint    to;
+    longint    window;
+    longint    most_in_flight;
+    longint    beats;
+    longint    rows;
+
+    // partner reset with the core, three edges from a credit or a release report to the beat it allows
+    pulse_core_reset(8);
+    partner_turnaround = 3 + partner_delay;
+
+    for (int k = 0; k < CHUNKS; k++) begin
+      planned[k] = plan_chunk(k % 32, (k / 32) % 2 == 1, 1'b0, 16 * (k % 16), 16);
+      reads[k] = describe(planned[k], 1'b0, 1'b1, 3);
+      offer(reads[k]);
+    end
+
+    // a chunk's first beat waits for the release of every earlier chunk on its rows or its tag and generation
+    fork
+      begin
+        for (int k = 0; k < CHUNKS; k++) begin
+          claim(planned[k]);
+          if (live[planned[k].tag][planned[k].generation] != planned[k]) begin
+            break;
+          end
+          earliest = cycle;
+          for (int j = 0; j < k; j++) begin
+            if ((planned[j].base_row == planned[k].base_row
+                 || {planned[j].tag, planned[j].generation} == {planned[k].tag, planned[k].generation})
+                && planned[j].released_cycle + partner_turnaround > earliest) begin
+              earliest = planned[j].released_cycle + partner_turnaround;
+            end
+          end
+          send_chunk(planned[k], ORDER_ROWS, 1'b0, 0, -1, earliest - cycle);
+        end
+      end
+    join_none
+
+    // beats sent whose credit has not come back, over the window
+    most_in_flight = 0;
+    deadline = cycle + 8000;
+    while (!reads[52].started && cycle < deadline) begin
+      if (reads[12].started && CREDITS - credits > most_in_flight) begin
+        most_in_flight = CREDITS - credits;
+      end
+      tick();
+    end
+    wait_finished(reads[CHUNKS - 1], 8000);
+    settle();
+    partner_turnaround = 1;
+    expect_register(STATUS, 16'h0000, "no error after reads of the filling buffer");
+    check_issued_rows("rows issued in reads of the filling buffer");
+
+    from = reads[12].first_out;
+    to = reads[52].first_out;
+    window = ((to - from) / 4) * 4;
+    beats = longint'(count_between(beat_log, from, from + window));
+    rows = longint'(count_between(row_log, from, from + window));
+    ring_rate = window > 0 ? real'(beats) / window : 0.0;
+    row_rate = window > 0 ? real'(rows) / window : 0.0;
+    $display("filling window: cycles %0d to %0d, partner turnaround %0d edges, %0d beats and %0d rows,",
+             from, from + window, 3 + partner_delay, beats, rows);
+    $display("  %0.3f beats and %0.3f rows a cycle, at most %0d beats in flight", ring_rate, row_rate,
+             most_in_flight);
+    if (partner_delay != 0) begin
+      $display("partner %0d cycles slower than specified: rates not judged", partner_delay);
+    end else if (window <= 0 || beats < window || 4 * rows < 3 * window) begin
+      fail($sformatf("reads of the filling buffer: %0d beats and %0d rows in %0d cycles, below 1.0 and 0.75 a cycle",
+                     beats, rows, window));
+    end
+  endtask
+
   task automatic test_workload();
     chunk      preload[4];
     chunk      split[4];
@@ -1371,6 +1494,8 @@ module stager_tb;
     real       row_rate;
     real       shared_ring_rate;
     real       shared_row_rate;
+    real       filling_ring_rate;
+    real       filling_row_rate;
     real       transposed_rate;
     int        worst_latency;
     int        built_depth;
@@ -1497,6 +1622,8 @@ module stager_tb;
       fail($sformatf("ISSUED_ROWS 0x%04h gives transpose depth %0d, expected %0d", issued, built_depth, transpose_depth));
     end
 
+    run_filling_buffer(filling_ring_rate, filling_row_rate);
+
     worst_latency = 0;
     foreach (latencies[i]) begin
       if (latencies[i] > worst_latency) begin
@@ -1505,8 +1632,14 @@ module stager_tb;
     end
     $display("FIGURE ring_beats_per_cycle %0.3f", ring_rate);
     $display("FIGURE rows_per_cycle %0.3f", row_rate);
-    $display("FIGURE shared_ring_beats_per_cycle %0.3f", shared_ring_rate);
-    $display("FIGURE shared_rows_per_cycle %0.3f", shared_row_rate);
+    // the shared figures are the worse of the two shared runs
+    $display("shared buffer, reads queued ahead: %0.3f beats and %0.3f rows a cycle", shared_ring_rate,
+             shared_row_rate);
+    $display("shared buffer, reads of the filling buffer: %0.3f beats and %0.3f rows a cycle", filling_ring_rate,
+             filling_row_rate);
+    $display("FIGURE shared_ring_beats_per_cycle %0.3f",
+             filling_ring_rate < shared_ring_rate ? filling_ring_rate : shared_ring_rate);
+    $display("FIGURE shared_rows_per_cycle %0.3f", filling_row_rate < shared_row_rate ? filling_row_rate : shared_row_rate);
     $display("FIGURE chunk_latency_cycles %0d", worst_latency);
     $display("FIGURE transposed_rows_per_cycle %0.3f", transposed_rate);
     $display("FIGURE transpose_depth %0d", built_depth);
@@ -2603,6 +2736,9 @@ module stager_tb;
     end
     if (!$value$plusargs("cycles=%d", cycle_limit)) begin
       cycle_limit = 20000;
+    end
+    if (!$value$plusargs("partner_delay=%d", partner_delay)) begin
+      partner_delay = 0;
     end
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     control_state = 64'h2545_f491_4f6c_dd1d ^ (64'(seed) * 64'h0000_0100_0000_01b3);

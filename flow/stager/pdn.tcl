@@ -59,7 +59,7 @@ puts "pdn: M7 pairs every $m7_pitch um, astride the slices' centre lines at [joi
 # rails in the strip and under the slices; M7 straps over the whole die down
 # to the rails and to the slices' M6 supply pins; M8 and M9 a mesh of the
 # widest straps that the rules allow (2 um), VSS and VDD alternating, with the
-# M9 pitch a seventh of the bump pitch so that VSS and VDD bump columns, half a
+# M9 pitch a ninth of the bump pitch so that VSS and VDD bump columns, half a
 # bump pitch apart, each stand on a strap of their net. The M9 straps are the
 # supply pins.
 define_pdn_grid -name top -voltage_domains CORE -pins M9

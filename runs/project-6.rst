@@ -99,6 +99,11 @@ Flat timing shows a port path at SS with -1.1 ps of hold in the base and
 -3.3 ps in the ECO. Port paths are printed there and not judged, since their
 budgets count from the top's own registers in the top's sign-off.
 
+``make equiv-eco-stager`` then proved the rebuilt ECO top's netlist
+equivalent to the RTL, with the slice as the cell of the ECO slice's
+Liberty view on both sides (``Verdict: EQUIVALENT (exit 0)``, 2 minutes
+18 s). The ECO slice is unchanged, and its proof was not run again.
+
 The histograms of the base layout at SS give 14 of the top's 58,492 data
 nets over 100 ps (22 in project-5) and 0 endpoints under 5 ps of hold at FF.
 The ECO top resizes 1,169 cells where the ECO of the earlier top layout

@@ -4,10 +4,10 @@ Design review
 The plan was reviewed by working concrete cases through it step by step. Each
 row below is a fault that such a case showed, with the fix that the plan now
 carries and the test or run that covers it. Rows R1 to R12 come from the
-review of the plan before design work began, and rows S1 to S5 from the
-review of the changed architecture. Bench runs are named by their
-``+test`` argument, and layout runs by their record in ``runs/``. A run that
-does not exist yet is marked planned.
+review of the plan before design work began, rows S1 to S5 from the review of
+the changed architecture, and row W1 from the testbench's workload. Bench runs
+are named by their ``+test`` argument, and layout runs by their record in
+``runs/``. A run that does not exist yet is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +31,9 @@ does not exist yet is marked planned.
        waits behind half the queue and the ``skid_half`` delay, so 16
        credits hold the ring at 0.6 to 0.94 beat a cycle.
      - serious
-     - Credits, skid queue and tag FIFO of 32, against a loop of
-       10 + 16 + 4 = 30.
-     - bench workload (shared window), ``model/credit_loop.py``
+     - Credits, skid queue and tag FIFO of 32, the 10 + 16 + 6 that the
+       loop needs at one beat a cycle.
+     - bench workload (both shared runs), ``model/credit_loop.py``
    * - R3
      - After a write stall, a queue that drains one beat a cycle while one
        arrives each cycle stands at six entries, and a later chunk without
@@ -164,3 +164,16 @@ does not exist yet is marked planned.
        request low, and ignores register requests until then.
      - bench core_reset (a short core reset during an open register
        write)
+   * - W1
+     - Compute reads the buffer that is filling, each chunk as soon as its
+       own beats are counted. Five registers lie between the queue count and
+       the empty slot, and the free-running slot counter adds up to three
+       cycles more, so the queue outgrows what 32 credits cover. With a
+       partner at the specified turnaround the ring falls to 0.970 beat and
+       0.727 row a cycle.
+     - serious
+     - The slot counter waits at 3 while ``skid_half`` is low, so the first
+       cycle in which the sequencer sees ``skid_half`` leaves its slot
+       empty. The loop then fits the 32 credits with no spare cycle.
+     - bench workload (reads of the filling buffer),
+       ``model/credit_loop.py``

@@ -243,13 +243,33 @@ high, and spends one with each beat. The stager returns its 32 credits one a
 cycle after the reset. A beat sent without a credit is dropped and sets
 ``STATUS.overflow``.
 
-The full beat rate with reads and writes on one buffer assumes that the
-partner registers ``credit_return`` at the next edge and that the beat sent
-with that credit reaches the stager's port register two edges later (Plan,
-Credit loop). This leaves two cycles of slack. A partner that adds ``x``
-further cycles to the loop sees at most ``32 / (30 + x)`` beats a cycle in
-that case. The throughput figures also assume that a chunk's beats are sent
-row by row, banks 0 to 3 within a row.
+The full beat rate with reads and writes on one buffer needs a partner that
+registers ``credit_return`` at the next edge and whose beat sent with that
+credit reaches the stager's port register two edges later (Plan, Credit
+loop). The loop has no spare cycle at that turnaround. When compute reads the
+buffer that is filling, each further cycle costs about one cycle a chunk, as
+the testbench's workload measures in its run that reads the filling buffer
+with chunks of 64 beats (``+test=workload``, seed 1, and ``+partner_delay=N``
+for a partner ``N`` cycles slower).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partner turnaround
+     - Beats a cycle
+     - Rows a cycle
+   * - As specified
+     - 1.000
+     - 0.750
+   * - One cycle more
+     - 0.985
+     - 0.738
+   * - Two cycles more
+     - 0.970
+     - 0.727
+
+The throughput figures also assume that a chunk's beats are sent row by row,
+banks 0 to 3 within a row.
 
 A tag can hold a chunk in each of its two generations at once, so the partner
 may send a tag's next chunk in the other generation while the current one is

@@ -666,10 +666,12 @@ steady window whose length is a multiple of four cycles, and printed as
      - Rows issued in the same window
      - at least 1.0
    * - ``shared_ring_beats_per_cycle``
-     - Beats taken while reads and writes share one buffer
+     - Beats taken while reads and writes share one buffer, the lower of a
+       run whose reads are queued ahead and a run that reads the buffer as it
+       fills
      - at least 1.0
    * - ``shared_rows_per_cycle``
-     - Rows issued in that window
+     - Rows issued in the windows of those runs, the lower of the two
      - at least 0.75
    * - ``chunk_latency_cycles``
      - Worst last-beat to first-row latency, untransposed, no contention

@@ -94,7 +94,8 @@ this document names them.
    * - Column ``j`` of a transpose pass whose last read is at ``s``
      - ``s + 6 + j``
    * - ``skid_half`` acts on the sequencer
-     - 4 edges after the queue occupancy that raised it
+     - ``p + 6`` for the beat taken at ``p`` that brings the queue to 16,
+       and 4 edges after the write that takes it below 16
    * - Descriptor taken at the west port reaches the queue
      - 2 edges later
 
@@ -261,42 +262,64 @@ Credit loop
 ``model/credit_loop.py`` is a cycle model of one slice's write path and the
 credit loop at full size: 32 credits and skid queue entries, writes of up to
 four beats a cycle, one a bank and oldest first, into banks of the buffer that
-is not read in that cycle, commits in arrival order, one credit a cycle from
-a pending counter, the edges of the table in the reference model section,
-and a write slot in every fourth cycle (by a free-running counter) while
-``skid_half``, raised by 16 waiting beats, is seen. The ring and the array
-run at full demand, beats come row by row with banks 0 to 3, and rates are
-taken over 8,000 cycles after 2,000.
+is not read in that cycle, entries that retire in arrival order a cycle after
+their write, one credit a cycle from a pending counter, the edges of the table
+in the reference model section, and the write slots of decision 12 while
+``skid_half``, raised by 16 entries, is seen. ``--half-delay N`` sets the
+registers between the queue count and the empty slot, five as in the RTL,
+and ``--partner-delay N`` adds ``N`` cycles to the partner's turnaround.
+
+The model runs two workloads, with beats row by row and banks 0 to 3. In the
+first the ring and the array run at full demand, and rates are taken over
+8,000 cycles after 2,000. The second follows the testbench's run that reads
+the filling buffer. It sends 56 chunks of 16 rows back to back into one
+buffer, reads each in three passes as soon as its own beats are counted, and
+takes rates over the window from the first row of chunk 12 to that of chunk
+52.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Separate buffers
-     - Shared buffer
+     - Shared, full demand
+     - Shared, filling buffer
    * - Ring beats per cycle
+     - 1.000
      - 1.000
      - 1.000
    * - Rows per cycle
      - 1.000
      - 0.750
-   * - Most beats waiting in the skid queue
+     - 0.750
+   * - Most skid queue entries in use
      - 0
      - 22
+     - 22
+   * - Most beats sent and not yet credited
+     - 
+     - 
+     - 30
 
 The credit round trip measured with one credit is 10 cycles, and a one-row
 chunk without contention gives its first row 11 cycles after its last beat,
-both as the plan's budget has them. In shared issue, 32 credits sustain one
-beat a cycle, and 3 rows issue in every 4 cycles. With the ``skid_half``
-threshold kept at half the depth, the smallest depth that sustains 1.0 is 23,
-and depths 16 to 22 give 0.667. With ``skid_half`` reaching the sequencer 3
-to 8 cycles after the queue, 32 still gives 1.000, and the queue peaks at 26
-at most. The figures come from ``python3 model/credit_loop.py --sweep`` and
-``--half-delay N``.
+both as the plan's budget has them. In both shared workloads 32 credits
+sustain one beat a cycle, and 3 rows issue in every 4 cycles. The
+filling-buffer figures equal those of the testbench's run, and so do its
+rates with a slower partner (0.985 and 0.970 beats a cycle with
+``--partner-delay 1`` and ``2``). That workload has no spare cycle in the
+loop, and ``--half-delay 6`` and ``7`` also give 0.985 and 0.970 beats a
+cycle, while 3 and 4 give 1.000. At full demand ``skid_half`` stays high once
+raised, and every delay from 3 to 10 gives 1.000, with the queue peaking at
+20 to 27 entries. With the ``skid_half`` threshold kept at half the depth, the smallest
+depth that sustains 1.0 is 23 at full demand, where depths 16 to 22 give
+0.667 to 0.941, and 31 with the filling buffer. The figures come from
+``python3 model/credit_loop.py``, ``--sweep``, ``--half-delay N`` and
+``--partner-delay N``.
 
 After a long stall, in which the array read the buffer being filled, the
-queue stands at 19 to 22 beats. When the reads stop, it drains three beats a
-cycle net, and each later chunk issues as soon as it is complete. The table
+queue stands at 19 to 22 entries. When the reads stop, it drains three beats
+a cycle net, and each later chunk issues as soon as it is complete. The table
 gives the last-beat to first-row latency over the 16 phases at which the
 stall can end.
 
@@ -307,8 +330,8 @@ stall can end.
      - First chunk after the stall
      - Later chunks
    * - 1
-     - 12 to 15
-     - 11 to 12
+     - 13 to 15
+     - 11 to 13
    * - 4
      - 11 to 15
      - 11
@@ -317,9 +340,11 @@ stall can end.
      - 11
 
 The first chunk's beats wait behind the standing queue, which is contention
-in the sense of the interface specification. From the next chunk on, the
-latency is back within the budget. A later one-row chunk can take 12 cycles
-because the read of the chunk before it blocks one cycle of writes.
+in the sense of the interface specification. From the next chunk on, chunks of
+4 and 16 rows take 11 cycles. A later one-row chunk can take 13 cycles,
+because the read of the chunk before it blocks one cycle of writes and a beat
+written from the queue is committed a cycle after its write. That wait for a
+write slot is contention too.
 
 Results
 -------
@@ -353,7 +378,7 @@ Results
      - 10 of 10 pass
    * - ``credit_loop.py --sweep``
      - 
-     - 4 s
+     - 3 to 6 s
      - 
      - figures above
 
@@ -515,12 +540,14 @@ its descriptors must issue.
 Shared-buffer rate and latency after a stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the credit loop model. Bench case: the shared-buffer run of the
-sustained workload must print ``shared_ring_beats_per_cycle`` of 1.000 and
-``shared_rows_per_cycle`` of 0.750. The run that follows a stall ends the
-reads of the shared buffer and sends one-row chunks. The first chunk may
-take up to 15 cycles from its last beat to its first row, and every chunk
-from the second on must take at most 12.
+From the credit loop model. Bench case: the two runs of the sustained
+workload in which reads and writes share one buffer, one with the reads queued
+ahead of the writes and one that reads the filling buffer (Verification,
+Coverage). ``shared_ring_beats_per_cycle`` and ``shared_rows_per_cycle`` give
+the worse of the two. After the first run, and after the stall of
+``bank_conflict``, a one-row chunk into the other buffer is sent 10 cycles
+after the reads end, and it must take at most 12 cycles from its last beat to
+its first row.
 
 Decisions
 ---------
@@ -576,10 +603,12 @@ interface specification where it was silent or could be read two ways.
     16). An untransposed row is registered only at an edge ``s`` with
     ``s + 5`` later than the last column, which leaves ``D`` empty slots
     after a transposed chunk.
-12. The write slot under ``skid_half`` is every cycle in which a
-    free-running two-bit counter reads 3, so it comes within four cycles of
-    ``skid_half`` being seen. ``skid_half`` counts beats that have reached
-    the slice input register and are not yet written.
+12. The write slot under ``skid_half`` is the first cycle in which the
+    sequencer sees ``skid_half``, and every fourth cycle after it while
+    ``skid_half`` stays high, because the two-bit slot counter waits at 3
+    while ``skid_half`` is low. ``skid_half`` counts beats that have reached
+    the slice input register and are not yet written, and written beats held
+    behind an older one.
 
 The release report of decision 1 leaves one edge after the sequencer
 registers the last read (Interface, Release report), since the beat that a

@@ -160,10 +160,16 @@ banks 0 to 3, so the queue always holds beats for every bank. Four beats leave
 for every four that arrive, and three rows issue in every four cycles, which
 gives 1.0 beat and 0.75 row a cycle.
 
-Four registers lie between a slice's queue count and the empty slot that it
-causes (the slice's ``skid_half`` register, the column register toward the
-centre, the sequencer's row register and the column register back), so the
-queue grows about four beats past 16 before it drains, to about 20 of 32.
+The sequencer's two-bit slot counter waits at the write slot while
+``skid_half`` is low. The first cycle in which the sequencer sees
+``skid_half`` therefore leaves its slot empty, and every fourth cycle after it
+does the same while ``skid_half`` stays high. Five registers lie between a
+slice's queue count and the empty slot that it causes (the slice's
+``skid_half`` register, the column register toward the centre, the register
+of the eight slices' OR in ``credit_return``, the sequencer's row register and
+the column register back). The beats written in that slot leave the queue a
+cycle later, so the queue grows six beats past 16 before it drains, to 22 of
+32 (Models, Credit loop).
 
 A transposed chunk delivers ``D`` output rows for each 16 reads, because each
 block is read once a transpose pass. The array loads one pass while it drains
@@ -220,9 +226,10 @@ pipeline register toward the west at edge 6 and leaves the west output
 register at edge 7. The link partner is expected to register it at edge 8 and
 to have its next beat at the port register at edge 10. With an empty queue a
 beat therefore holds its credit for 10 cycles. In shared issue it also waits
-behind about 16 queued beats and about four more while ``skid_half`` takes
-effect, so one beat a cycle needs 10 + 16 + 4 = 30 credits. The stager has
-32, which leaves the partner two cycles of slack.
+behind up to 22 queued beats, the 16 that raise ``skid_half`` and the six
+that arrive before the beats written in the first empty slot leave the queue
+(Rates). One beat a cycle therefore needs 10 + 16 + 6 = 32 credits. The
+stager has 32, which leaves the link partner no spare cycle.
 
 Sizes and margins
 -----------------
@@ -235,7 +242,7 @@ Sizes and margins
      - Derivation
    * - Ring credits
      - 32
-     - At least the 30 of the credit loop.
+     - The 10 + 16 + 6 of the credit loop at one beat a cycle.
    * - Write skid queue
      - 32 entries of 75 bits
      - One entry for each credit, so it never overflows. An entry holds 64

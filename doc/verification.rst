@@ -41,9 +41,20 @@ Coverage
 
 The top level takes all eleven runs of ``tb/runs.txt``. The slice takes the
 four that load its skid queue and bank arbiter hardest: ``workload``,
-``bank_conflict``, ``commit_order`` and ``random +seed=3``. Each level must
-reach 90% of its lines and of its branches over its runs. The figures below
-are those of run coverage-1.
+``bank_conflict``, ``commit_order`` and ``random +seed=3``.
+
+``workload`` holds two runs in which reads and writes share one buffer. In
+the first, the reads of resident chunks are queued ahead of the writes. The
+second reads the filling buffer after a core reset. It sends 56 chunks of 16
+rows into buffer 0 and reads each in three passes as soon as its own beats are
+counted, and the testbench's link partner spends a credit, or answers a
+release report, three edges after it sees it. The run fails unless the
+window from the first row of chunk 12 to that of chunk 52 holds at least 1.0
+beats and 0.75 rows a cycle. With ``+partner_delay=N`` the partner is ``N``
+cycles slower, and the rates are printed but not judged.
+
+Each level must reach 90% of its lines and of its branches over its runs. The
+figures below are those of run coverage-1.
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,7 @@ COUNT_AFTER_POP = 1
 READ_AFTER_ISSUE = 3
 OUTPUT_AFTER_ISSUE = 5
 TRANSPOSED_AFTER_LOAD = 6
-RELEASE_AFTER_ISSUE = 3
+RELEASE_AFTER_ISSUE = 1
 HALF_DELAY = 4
 DESCRIPTOR_DELAY = 2
 READY_LAG = 2
@@ -161,6 +161,8 @@ class Stager:
         self.reports = deque()
         self.report_due = {}
         self.waiting_history = deque([0] * HALF_DELAY)
+        self.slot_count = 0
+        self.write_slot = False
         self.drained_at = -1
         self.released = []
         self.credits_returned = 0
@@ -272,8 +274,7 @@ class Stager:
         return Issue(self.entries[oldest][0])
 
     def blocked(self, descriptor):
-        seen_half = self.waiting_history[0] >= HALF
-        if seen_half and self.edge % 4 == 3:
+        if self.write_slot:
             return True
         return not descriptor.transposed and self.edge + OUTPUT_AFTER_ISSUE <= self.drained_at
 
@@ -295,15 +296,14 @@ class Stager:
             issue.row += 1
             return issue.row == rows * descriptor.passes
 
-        # a transposed block is read once a window, each window gives depth lanes
+        # a transposed block is read once a pass, and each pass drains its depth lanes on consecutive edges
         issue.loaded += 1
         if issue.loaded == 16:
             issue.loaded = 0
             block_base = descriptor.base_row + (position - 15)
-            spacing = 16 // self.depth
             for j in range(self.depth):
                 lane = issue.window * self.depth + j
-                edge = self.edge + TRANSPOSED_AFTER_LOAD + j * spacing
+                edge = self.edge + TRANSPOSED_AFTER_LOAD + j
                 data = self.transposed_data(descriptor.buffer, block_base, lane)
                 self.emit(Row(edge, data, descriptor.tag, descriptor.generation, descriptor.buffer,
                               block_base % ROWS, lane))
@@ -388,6 +388,12 @@ class Stager:
         while self.counting and self.counting[0][0] == self.edge:
             self.count_beat(self.counting.popleft()[1])
         credit = self.return_credits()
+
+        # the slot counter waits at the write slot until skid_half is seen
+        seen_half = self.waiting_history[0] >= HALF
+        self.write_slot = seen_half and self.slot_count == 3
+        if seen_half or self.slot_count != 3:
+            self.slot_count = (self.slot_count + 1) % 4
 
         # sequencer, then the descriptor queue sees the places freed at this edge
         self.sequence()
@@ -619,7 +625,7 @@ def test_initial_credits():
     stager.core_reset()
     returned = [stager.step().credit_return for _ in range(40)]
     check(sum(returned) == CREDITS, f"{sum(returned)} initial credits, expected 32")
-    check(returned.index(True) == 1, "first initial credit expected on the second edge after reset")
+    check(returned.index(True) == 1, "first initial credit expected on the first edge after the core domain leaves reset")
 
 
 def test_arrival_order():
@@ -637,7 +643,7 @@ def test_reuse():
     check(edges == list(range(edges[0], edges[0] + 6)), "a re-read chunk follows with no empty cycle")
     check(len(stager.released) == 1 and stager.released[0][1:] == (3, 0), "one release report for tag 3")
     check(stager.released[0][0] == edges[-1] - OUTPUT_AFTER_ISSUE + RELEASE_AFTER_ISSUE,
-          "release reported when the last read reaches the SRAMs")
+          "release reported one edge after the last read")
 
 
 def test_generations_and_beat_error():
@@ -715,7 +721,8 @@ def test_transposed():
     stager = bench.run(200)
     edges = [row.edge for row in stager.rows_out]
     check([row.lane for row in stager.rows_out] == list(range(16)), "depth 8 gives the same lanes")
-    check(edges[-1] - edges[0] == 30, "at half a row a cycle")
+    check(edges == [edges[0] + j + 8 * (j // 8) for j in range(16)],
+          "each pass of eight rows on consecutive edges, eight empty edges between the passes")
     check(stager.issued_rows == 32, "each block read twice")
 
 

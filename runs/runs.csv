@@ -64,3 +64,5 @@ stager-signoff-7,stager,eb891e2 (clean clone; new machine; empty build; after sl
 project-5,both,eb891e2 (clean clone; build of stager-signoff-7),project checks,38.8,,2.7,,,,,"all PASS: flat timing, clock arrival, SLVT, top floorplan, SRAM supply vias, hold cells 3.03% and 3.95%, scan shift 0 wrong bits; ECO histograms 0 and 8 endpoints, 22 and 274 nets"
 stager-drc-seed3,stager,eb891e2 (build of stager-signoff-7),signoff --only drc --seed 3 (working run),,,,,0,,,"drc PASS on 448 other windows; 461060 markers only in 14 rules that are not judged; 45 minutes at 12 cores"
 project-6,both,e392acc (working build; new top layout),project checks of both revisions,42.5,,2.7,,,,,"all PASS; clock-skew at 30 ps: port registers worst -25.4 ps base and -26.2 ps ECO at SS; bad cases fail (skid_half register +43.4 ps); ECO top 28 added 1169 resized (2.14%)"
+slice-signoff-9,stager_slice,e392acc (clean clone; empty build),signoff (whole),136.6,0.0,1.8,,,6385.4,,"SIGNOFF PASS stager_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; ended 08:21:07 UTC"
+stager-signoff-8,stager,e392acc (clean clone; empty build),signoff (whole),52.9,0.0,4.6,,,7294.9,,"SIGNOFF PASS stager: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; ended 13:48:35 UTC"

@@ -1,29 +1,29 @@
 name,figure,value
 stager,bench_chunk_latency_cycles,11
-stager,bench_cycles,1919
+stager,bench_cycles,5839
 stager,bench_ring_beats_per_cycle,1
 stager,bench_rows_per_cycle,1
 stager,bench_shared_ring_beats_per_cycle,1
 stager,bench_shared_rows_per_cycle,0.75
 stager,bench_transpose_depth,16
 stager,bench_transposed_rows_per_cycle,1
-stager,cell_area_um2,7228.47
+stager,cell_area_um2,7294.94
 stager,core_area_um2,219424
 stager,die_area_um2,221571
 stager,excepted_endpoints,320
 stager,exceptions,21
-stager,hold_slack_ns,0.00959
+stager,hold_slack_ns,0.004608
 stager,max_delays_ns,1
 stager,multicycles,3
 stager,period_ns,1
-stager,power_mw,361.207
-stager,setup_slack_ns,0.045579
-stager,synth_cells,37642
+stager,power_mw,380.8
+stager,setup_slack_ns,0.052854
+stager,synth_cells,38187
 stager,timed_endpoints,31826
 stager,transposed_issue_share,1
-stager,wire_length_um,536275
+stager,wire_length_um,542923
 stager_slice,bench_chunk_latency_cycles,11
-stager_slice,bench_cycles,1919
+stager_slice,bench_cycles,5839
 stager_slice,bench_ring_beats_per_cycle,1
 stager_slice,bench_rows_per_cycle,1
 stager_slice,bench_shared_ring_beats_per_cycle,1
@@ -37,7 +37,7 @@ stager_slice,excepted_endpoints,0
 stager_slice,exceptions,2
 stager_slice,hold_slack_ns,0.00181
 stager_slice,period_ns,1
-stager_slice,power_mw,43.117
+stager_slice,power_mw,45.5111
 stager_slice,setup_slack_ns,0.136639
 stager_slice,synth_cells,27992
 stager_slice,timed_endpoints,32914

@@ -146,12 +146,25 @@ Scan ports in the functional mode
 ---------------------------------
 
 The tester holds ``scan_in`` low outside scan shift, which the functional
-mode states by case analysis. ``scan_out`` is read only while shifting. In the
-functional mode it still changes with the last register of each chain, so it
-keeps an output delay, the west edge's 500 ps, and a multicycle path of two
-cycles. The route from slice 7's scan outputs to the west edge is about
-1,100 um, and the slice's view gives about 320 ps from its clock pin to these
-outputs, which one period does not hold.
+mode states by case analysis. In the functional mode ``scan_out`` still
+changes with the last register of each chain, so it keeps an output delay,
+the west edge's 500 ps, and a multicycle path of two cycles. The route from
+slice 7's scan outputs to the west edge is about 1,100 um, and the slice's
+view gives about 320 ps from its clock pin to these outputs, which one
+period does not hold.
+
+The multicycle path is true because nothing captures ``scan_out`` in the
+functional mode. By the interface (Interface, Scan) the tester samples
+``scan_out`` only before a shift edge, and never while ``scan_en`` is low.
+Each such sample follows the last edge that could change the port by a
+full shift period of 10 ns, since the tester raises ``scan_en`` and moves
+to the 100 MHz shift clock before it samples. The shift mode times every
+path to ``scan_out`` over that period against the tester's 4 ns budget,
+and sign-off's slack group checks it there. A functional-mode path to the
+port therefore never meets a capture one or two core cycles after its
+launch, and the two-cycle setup check claims no more than the port needs.
+The proof rests on the test procedure that the interface states, not on
+the design, and no testbench assertion checks it.
 
 Exceptions
 ----------
@@ -170,8 +183,9 @@ Exceptions
      - The tester holds the scan inputs low outside scan shift.
    * - ``set_multicycle_path 2`` (setup) and ``1`` (hold) to ``scan_out``
      - ``func``
-     - Unread outside scan shift. The claim rests on the test procedure, not
-       on the design.
+     - Unread outside scan shift, so no functional capture exists (Scan
+       ports in the functional mode). The proof rests on the test
+       procedure, not on the design.
    * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and
        ``reg_rst_n``, with ``set_false_path -hold``
      - both

@@ -644,7 +644,9 @@ and ``scan_out[c]`` ends it. At the top, ``scan_in[6k+c]`` and
 ``scan_out[6k+c]`` connect chain ``c`` of slice ``k``, bits 48 to 52 are the
 top's core-clock chains and bit 53 is the register ring chain. In the scan
 shift mode ``scan_en`` is high and every clock runs at 100 MHz. Clock gates
-pass the clock while ``scan_en`` is high.
+pass the clock while ``scan_en`` is high. ``scan_out`` is defined only in
+the shift mode. The tester samples it before each shift edge, and never
+while ``scan_en`` is low.
 
 Performance
 -----------

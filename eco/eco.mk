@@ -104,8 +104,11 @@ signoff-eco-stager_slice: signoff/stager_slice_eco.toml gds-eco-stager_slice $(E
 	signoff run signoff/stager_slice_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # the ECO top after the ECO slice's whole run in the same build, whose
-# report the top's check of its levels and its power read
+# report the top's check of its levels and its power read. The base top
+# under it takes the routed slice's views, which must exist before make
+# chooses them over the stand-in.
 signoff-eco-stager:
+	$(MAKE) views-stager_slice
 	$(MAKE) signoff-eco-stager_slice
 	$(MAKE) signoff-eco-stager-run
 

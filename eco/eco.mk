@@ -100,7 +100,9 @@ signoff/stager_slice_eco.toml: signoff/stager_slice.toml scripts/eco_config.py
 signoff/stager_eco.toml: signoff/stager.toml scripts/eco_config.py
 	python3 scripts/eco_config.py --base $< --level stager --instances 54093 --shift-clocks clk reg_clk --out $@
 
-signoff-eco-stager_slice: signoff/stager_slice_eco.toml gds-eco-stager_slice $(ECO)/stager_slice/stager_slice.shift.sdc
+# the frozen check starts from the base level's final DEF, which the ECO,
+# built on the routed database ahead of fill, does not need
+signoff-eco-stager_slice: signoff/stager_slice_eco.toml gds-eco-stager_slice $(ECO)/stager_slice/stager_slice.shift.sdc $(BUILD)/stager_slice/6_2_final.odb
 	signoff run signoff/stager_slice_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # the ECO top after the ECO slice's whole run in the same build, whose
@@ -112,7 +114,7 @@ signoff-eco-stager:
 	$(MAKE) signoff-eco-stager_slice
 	$(MAKE) signoff-eco-stager-run
 
-signoff-eco-stager-run: signoff/stager_eco.toml gds-eco-stager $(ECO)/stager/stager.shift.sdc
+signoff-eco-stager-run: signoff/stager_eco.toml gds-eco-stager $(ECO)/stager/stager.shift.sdc $(BUILD)/stager/6_2_final.odb
 	signoff run signoff/stager_eco.toml -j $(STAGER_SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-eco-stager_slice signoff-eco-stager signoff-eco-stager-run

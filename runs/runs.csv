@@ -66,3 +66,4 @@ stager-drc-seed3,stager,eb891e2 (build of stager-signoff-7),signoff --only drc -
 project-6,both,e392acc (working build; new top layout),project checks of both revisions,42.5,,2.7,,,,,"all PASS; clock-skew at 30 ps: port registers worst -25.4 ps base and -26.2 ps ECO at SS; bad cases fail (skid_half register +43.4 ps); ECO top 28 added 1169 resized (2.14%)"
 slice-signoff-9,stager_slice,e392acc (clean clone; empty build),signoff (whole),136.6,0.0,1.8,,,6385.4,,"SIGNOFF PASS stager_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; ended 08:21:07 UTC"
 stager-signoff-8,stager,e392acc (clean clone; empty build),signoff (whole),52.9,0.0,4.6,,,7294.9,,"SIGNOFF PASS stager: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; ended 13:48:35 UTC"
+eco-slice-signoff-2,stager_slice_eco,805326b (clean clone; empty build),signoff (whole),119.2,0.0,0.7,,,6416.3,,"SIGNOFF FAIL: 27 passed; frozen and goals failed: no base final DEF in an empty build (fixed by 09cf1d4); IR 0.92%, 45.53 mW on the current bench"

@@ -43,7 +43,7 @@ stager_slice,synth_cells,27992
 stager_slice,timed_endpoints,32914
 stager_slice,wire_length_um,414667
 stager_slice_eco,bench_chunk_latency_cycles,11
-stager_slice_eco,bench_cycles,1919
+stager_slice_eco,bench_cycles,5839
 stager_slice_eco,bench_ring_beats_per_cycle,1
 stager_slice_eco,bench_rows_per_cycle,1
 stager_slice_eco,bench_shared_ring_beats_per_cycle,1
@@ -58,7 +58,7 @@ stager_slice_eco,excepted_endpoints,0
 stager_slice_eco,exceptions,2
 stager_slice_eco,hold_slack_ns,0.000684
 stager_slice_eco,period_ns,1
-stager_slice_eco,power_mw,43.1411
+stager_slice_eco,power_mw,45.5346
 stager_slice_eco,setup_slack_ns,0.119171
 stager_slice_eco,synth_cells,27992
 stager_slice_eco,timed_endpoints,32914

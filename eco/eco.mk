@@ -18,10 +18,26 @@ $(ECO)/$(1)/5_4_eco.sum: FORCE $(BUILD)/$(1)/$(lastword $($(1)_ROUTE)).odb $(ECO
 
 $(ECO)/$(1)/5_4_eco.odb: $(ECO)/$(1)/5_4_eco.sum
 	env FLOW_DIR=flow/$(1) DESIGN_TOP=$$($(1)_TOP) SDC_FILE=$(ECO)/$(1)/$(1).func.sdc REPORT_DIR=$(ECO)/$(1)/reports \
-	  IN_DB=$(BUILD)/$(1)/$(lastword $($(1)_ROUTE)).odb OUT_DB=$$@ $(2) \
+	  IN_DB=$(BUILD)/$(1)/$(lastword $($(1)_ROUTE)).odb OUT_DB=$$@ OUT_DEF=$(ECO)/$(1)/5_4_eco.def $(2) \
 	  $(PNR_RUN) eco/eco.tcl 2>&1 | tee $(ECO)/$(1)/logs/5_4_eco.log
 
-$(ECO)/$(1)/6_1_fill.odb: $(ECO)/$(1)/5_4_eco.odb flow/$(1)/fill.tcl
+# The router's extraction read the far pins of the top's long buffered nets
+# up to 18 ps faster than sign-off's extractor, so a last round sizes the
+# drivers of the nets that the open extractor puts over the limit.
+$(ECO)/$(1)/5_4_eco.spef: $(ECO)/$(1)/5_4_eco.odb flow/common/rc_spef.tcl
+	env LEF_FILES="$(LEF_FILES) $(filter %.lef,$(3))" IN_DEF=$(ECO)/$(1)/5_4_eco.def OUT_SPEF=$$@ \
+	  openroad -exit -no_splash -threads $(THREADS) flow/common/rc_spef.tcl > $(ECO)/$(1)/logs/5_4_eco_spef.log 2>&1
+
+$(ECO)/$(1)/5_5_slew.sum: FORCE $(ECO)/$(1)/5_4_eco.odb $(ECO)/$(1)/5_4_eco.spef
+	@$(STAMP) $$@ eco/eco.tcl eco/settings.tcl flow/$(1)/settings.tcl $($(1)_CLOSURE_INPUTS) $(ECO)/$(1)/$(1).func.sdc \
+	  $(ECO)/$(1)/5_4_eco.odb $(ECO)/$(1)/5_4_eco.spef -- $$(LIB_FILES) $$(FAST_LIB_FILES) $$(DONT_USE_CELLS)
+
+$(ECO)/$(1)/5_5_slew.odb: $(ECO)/$(1)/5_5_slew.sum
+	env FLOW_DIR=flow/$(1) DESIGN_TOP=$$($(1)_TOP) SDC_FILE=$(ECO)/$(1)/$(1).func.sdc REPORT_DIR=$(ECO)/$(1)/reports \
+	  IN_DB=$(ECO)/$(1)/5_4_eco.odb SLEW_SPEF=$(ECO)/$(1)/5_4_eco.spef OUT_DB=$$@ $(2) \
+	  $(PNR_RUN) eco/eco.tcl 2>&1 | tee $(ECO)/$(1)/logs/5_5_slew.log
+
+$(ECO)/$(1)/6_1_fill.odb: $(ECO)/$(1)/5_5_slew.odb flow/$(1)/fill.tcl
 	env FLOW_DIR=flow/$(1) IN_DB=$$< OUT_DB=$$@ $(2) \
 	  $(PNR_RUN) flow/$(1)/fill.tcl 2>&1 | tee $(ECO)/$(1)/logs/6_1_fill.log
 
@@ -31,7 +47,7 @@ $(ECO)/$(1)/6_2_final.odb: $(ECO)/$(1)/6_1_fill.odb flow/$(1)/final.tcl $(ECO)/$
 	  $(PNR_RUN) flow/$(1)/final.tcl 2>&1 | tee $(ECO)/$(1)/logs/6_2_final.log
 
 eco-$(1): $(ECO)/$(1)/6_2_final.odb $(ECO)/$(1)/$(1).shift.sdc
-	@grep -h "^eco " $(ECO)/$(1)/logs/5_4_eco.log
+	@grep -h "^eco " $(ECO)/$(1)/logs/5_4_eco.log $(ECO)/$(1)/logs/5_5_slew.log
 	@sed -n 1p $(ECO)/$(1)/reports/6_2_final.rpt
 
 .PHONY: eco-$(1)

@@ -9,8 +9,13 @@ set file [open $::env(SDC_FILE)]
 regexp {set_max_transition (\S+)} [read $file] -> max_transition
 close $file
 
-# timing from the routed wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# timing from the routed wires, or in the slew round from the wires as
+# sign-off's extractor reads them
+if {[info exists ::env(SLEW_SPEF)]} {
+  read_spef $::env(SLEW_SPEF)
+} else {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 
 proc worst {side corner} {
   with_output_to_variable text {
@@ -222,9 +227,8 @@ proc net_slew {net} {
 # its place. Buffers second, for the nets that sizing could not bring under
 # the limit; then hold at the doubled uncertainty, with the kit's hold
 # buffers, at the ends that miss it only.
-proc mend {pass} {
-  global block held_ports eco_sizing_rounds max_transition eco_slew_margin eco_hold_cells eco_hold_margin
-  global eco_buffer_percent eco_setup_margin
+proc size_drivers {pass} {
+  global block held_ports eco_sizing_rounds max_transition eco_slew_margin
   index_rows
   set slew_target [expr {$max_transition * (100 - $eco_slew_margin) / 100.0}]
   for {set round 0} {$round < $eco_sizing_rounds} {incr round} {
@@ -285,6 +289,11 @@ proc mend {pass} {
     puts "eco: pass $pass sizing round $round, $mended of [dict size $drivers] drivers of nets over the limit resized; left: $reasons"
   }
   figures "pass $pass sized"
+}
+
+proc mend {pass} {
+  global held_ports eco_slew_margin eco_hold_cells eco_hold_margin eco_buffer_percent eco_setup_margin
+  size_drivers $pass
 
   unset_case_analysis $held_ports
   repair_design -slew_margin $eco_slew_margin -case_ports
@@ -404,14 +413,25 @@ proc place_and_route {pass previous} {
 }
 
 # A pass mends on the extracted wires and routes what it touched; the next
-# pass takes up what the new wires left over the limits.
-for {set pass 0} {$pass < $eco_passes} {incr pass} {
-  set previous [snapshot]
-  global_route -start_incremental
-  mend $pass
-  place_and_route $pass $previous
-  if {[llength [slew_violations]] == 0 && [worst min fast] >= 0 && [worst min slow] >= 0 && [worst max slow] >= $eco_setup_margin} {
-    break
+# pass takes up what the new wires left over the limits. The slew round
+# only sizes the drivers of the nets that sign-off's extractor puts over the
+# limit, in place.
+if {[info exists ::env(SLEW_SPEF)]} {
+  if {[llength [slew_violations]] > 0} {
+    set previous [snapshot]
+    global_route -start_incremental
+    size_drivers slew
+    place_and_route slew $previous
+  }
+} else {
+  for {set pass 0} {$pass < $eco_passes} {incr pass} {
+    set previous [snapshot]
+    global_route -start_incremental
+    mend $pass
+    place_and_route $pass $previous
+    if {[llength [slew_violations]] == 0 && [worst min fast] >= 0 && [worst min slow] >= 0 && [worst max slow] >= $eco_setup_margin} {
+      break
+    }
   }
 }
 
@@ -428,3 +448,6 @@ dict for {name cell} $final {
 puts "eco: $added cells added and $resized resized, of [dict size $start] start cells"
 
 write_db $::env(OUT_DB)
+if {[info exists ::env(OUT_DEF)]} {
+  write_def $::env(OUT_DEF)
+}

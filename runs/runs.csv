@@ -68,3 +68,4 @@ slice-signoff-9,stager_slice,e392acc (clean clone; empty build),signoff (whole),
 stager-signoff-8,stager,e392acc (clean clone; empty build),signoff (whole),52.9,0.0,4.6,,,7294.9,,"SIGNOFF PASS stager: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record; ended 13:48:35 UTC"
 eco-slice-signoff-2,stager_slice_eco,805326b (clean clone; empty build),signoff (whole),119.2,0.0,0.7,,,6416.3,,"SIGNOFF FAIL: 27 passed; frozen and goals failed: no base final DEF in an empty build (fixed by 09cf1d4); IR 0.92%, 45.53 mW on the current bench"
 eco-slice-signoff-3,stager_slice_eco,09cf1d4 (clean clone; empty build),signoff (whole),119.2,0.0,0.7,,,6416.3,,"SIGNOFF PASS stager_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; 437 added 221 resized; IR 0.92%; 45.53 mW; ended 17:28:59 UTC"
+eco-stager-signoff-1,stager_eco,09cf1d4 (clean clone; after eco-slice-signoff-3),signoff (whole; stopped),,,,,,,,"electrical FAIL at 500 s: 2 pins over 100 ps at SS (108.1 and 106.0 ps, long scan-input nets); stopped at 17:46; fixed by the slew round of 25ac394"

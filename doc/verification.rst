@@ -78,6 +78,31 @@ block is read in one pass. Two branches of ``reg_ring_node`` are not reached.
 They hold an arriving flit for a cycle when it meets the data flit of a core
 access's response, which only a master with two requests open can cause.
 
+Mutants
+-------
+
+``bank_conflict`` ends with fifteen beats for buffer 0 queued behind
+continuous reads of that buffer, one short of the 16 at which a slice raises
+``skid_half``. The reader's 128 rows must then leave in 128 consecutive
+cycles, and the queued chunk is read once its last beat follows. A skid queue
+whose count resets to 2 instead of 0 (``rtl/write_skid_queue.sv`` line 106)
+raises ``skid_half`` two beats early, and the run fails on the empty read slot.
+
+Four other survivors change no port of their level, so no test is written
+for them. In ``rtl/bank_arbiter.sv`` line 149, the stuck bank compare opens the
+clock gate of buffer 0's bank 2 for every beat of buffer 0, and the stuck
+buffer compare opens that of buffer 0's bank 3 for every beat of bank 3. Each
+adds only clock edges at which the bank's ``ce_in`` is low, because every
+access of a bank already opens its gate. With ``column_valid[0]`` stuck at 1
+in line 145, the extra write of bank 0 of either buffer falls only in cycles
+in which that bank's clock gate is closed. A column read valid set in reset
+(``rtl/column_stage.sv`` line 52) reaches the slice only in cycles in which the
+slice's own reset register, loaded from the same reset a cycle later, still
+clears the slice's read valid. Applied in every slice or column and run beside
+the unchanged design through all eleven runs, each of the four changed its own
+signal in hundreds to tens of thousands of cycles and no port of the slice or
+the top, nor any SRAM word.
+
 Scan shift
 ----------
 

@@ -1960,12 +1960,14 @@ module stager_tb;
     chunk      filler[$];
     chunk      c;
     chunk      pairs[$];
+    chunk      below_half;
     descriptor probe_descriptor;
     descriptor reader_last;
     descriptor d;
     descriptor interleaved[$];
     bit        stall_over;
     bit        filler_done;
+    longint    read_span;
 
     auto_tag_first = 3;
     auto_tag_last = 6;
@@ -2072,6 +2074,24 @@ module stager_tb;
       settle();
       expect_register(STATUS, 16'h0000, "no error with interleaved chunks counted four a cycle");
     end
+
+    // queue one beat short of half full
+    // Fifteen beats wait behind continuous reads of their buffer. No slice may raise skid_half for them,
+    // so the reads keep every slot.
+    allocate(below_half, 2, 1'b0, 4);
+    hold_reads(1, 32, 1, reader_last);
+    send_chunk(below_half, ORDER_ROWS, 1'b0, 0, 15);
+    wait_finished(reader_last, 4000);
+    read_span = reader_last.last_out - reader_last.first_out + 1;
+    if (read_span != longint'(reader_last.total_rows)) begin
+      fail($sformatf("%s took %0d cycles for %0d rows with 15 beats queued, so a read slot was left empty",
+                     describe_descriptor(reader_last), read_span, reader_last.total_rows));
+    end
+    send_chunk(below_half, ORDER_ROWS, 1'b0, 15, 1);
+    d = describe(below_half, 1'b0, 1'b1, 1);
+    offer(d);
+    settle();
+    expect_register(STATUS, 16'h0000, "no error with the queue one beat short of half full");
     check_issued_rows("rows issued around the bank conflicts");
   endtask
 

@@ -141,7 +141,7 @@ signoff-eco-stager-run: signoff/stager_eco.toml gds-eco-stager $(ECO)/stager/sta
 ECO_PROJECT = $(PROJECT)/eco
 ECO_CHANGES = python3 scripts/eco_changes.py --max-share 0.03
 
-eco-changes: $(ECO)/stager_slice/6_2_final.odb $(ECO)/stager/6_2_final.odb scripts/eco_changes.py
+eco-changes: $(ECO)/stager_slice/6_2_final.odb $(ECO)/stager/6_2_final.odb $(SLICE_FINAL).odb $(TOP_FINAL).odb scripts/eco_changes.py
 	mkdir -p $(ECO_PROJECT)
 	$(ECO_CHANGES) --base $(SLICE_FINAL).def --eco $(ECO)/stager_slice/6_2_final.def --lef $(LEF_FILES) | tee $(ECO_PROJECT)/changes_stager_slice.rpt
 	$(ECO_CHANGES) --base $(TOP_FINAL).def --eco $(ECO)/stager/6_2_final.def --lef $(LEF_FILES) $(ECO_SLICE_LEF) | tee $(ECO_PROJECT)/changes_stager.rpt

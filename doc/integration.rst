@@ -99,6 +99,16 @@ at 10 ps; only the nets whose pins changed are routed again. The netlist,
 SPEF, Liberty and GDS change with them; the LEF of the slice keeps its
 outline, pins and obstructions.
 
+The ECO's passes read transitions on the router's own extraction. On long
+buffered nets that extraction reads the far pin faster than sign-off's
+extractor, which reduces a net to fewer segments: two scan-input nets of
+the top read 90 and 92 ps there and 108 and 106 ps at sign-off. The stage
+therefore ends with a slew round. The ECO's DEF is extracted by sign-off's
+open extractor with the kit's via resistance (``flow/common/rc_spef.tcl``),
+and the drivers of nets over 100 ps on that extraction are sized in place,
+with their nets routed again. The round changes nothing in the slice and
+resizes two buffers in the top.
+
 Boundary timing and clock latency
 ---------------------------------
 

@@ -72,3 +72,4 @@ eco-stager-signoff-1,stager_eco,09cf1d4 (clean clone; after eco-slice-signoff-3)
 mutants-3,stager_slice,7a92cde (working tree),signoff --only mutants (working run),,,,,,,,"all 30 of 30, control 18 of 20; write_skid_queue.sv:106 now caught by test=bank_conflict; survivors bank_arbiter.sv:149 x2 change no port"
 eco-project-3,both,895dbda (working build; ECO with the slew round),project ECO checks,,,,,,,,"eco-changes PASS (slice 437+221 1.74%; top 28+1171 2.14%), hold cells 4.01% and 3.29% PASS, equiv-eco-stager EQUIVALENT; flat timing setup +42.3 hold +2.0 and clock skew worst -26.2 ps PASS"
 eco-slice-signoff-4,stager_slice_eco,37b4977 (clean clone; empty build),signoff (whole),119.2,0.0,0.7,,,6416.3,,"SIGNOFF PASS stager_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; slew round found no net; figures as eco-slice-signoff-3; ended 18:47:20 UTC"
+eco-stager-signoff-2,stager_eco,37b4977 (clean clone; empty build),signoff (whole),52.8,0.0,5.4,,,7308.09378,,"SIGNOFF PASS stager_eco: 30 passed; not applicable: antenna, rebuilt, faults, record; ended 21:25 UTC"

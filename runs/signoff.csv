@@ -22,6 +22,30 @@ stager,synth_cells,38187
 stager,timed_endpoints,31826
 stager,transposed_issue_share,1
 stager,wire_length_um,542923
+stager_eco,bench_chunk_latency_cycles,11
+stager_eco,bench_cycles,5839
+stager_eco,bench_ring_beats_per_cycle,1
+stager_eco,bench_rows_per_cycle,1
+stager_eco,bench_shared_ring_beats_per_cycle,1
+stager_eco,bench_shared_rows_per_cycle,0.75
+stager_eco,bench_transpose_depth,16
+stager_eco,bench_transposed_rows_per_cycle,1
+stager_eco,cell_area_um2,7308.09
+stager_eco,core_area_um2,219424
+stager_eco,die_area_um2,221571
+stager_eco,eco_cells_changed,1199
+stager_eco,excepted_endpoints,320
+stager_eco,exceptions,21
+stager_eco,hold_slack_ns,0.005438
+stager_eco,max_delays_ns,1
+stager_eco,multicycles,3
+stager_eco,period_ns,1
+stager_eco,power_mw,381.112
+stager_eco,setup_slack_ns,0.052822
+stager_eco,synth_cells,38187
+stager_eco,timed_endpoints,31826
+stager_eco,transposed_issue_share,1
+stager_eco,wire_length_um,542943
 stager_slice,bench_chunk_latency_cycles,11
 stager_slice,bench_cycles,5839
 stager_slice,bench_ring_beats_per_cycle,1

@@ -89,3 +89,17 @@ Figures
    frozen     placement: 0 changes
 
    power_mw 381.11194730573453, ir_drop_pct 1.0465714285714205, cells_added 28, cells_resized 1171
+
+   coverage 99.5 % of lines and 99.2 % of branches; mutants 30 of 30 (1 other proved equivalent)
+   and 20 of 20 (1 set aside); clock-pin slew 24.1 ps; port skew 27.1 ps (limit 30)
+
+Summary
+-------
+
+The ECO top is signed off, after the ECO slice's eco-slice-signoff-4 in
+the same build, in 2 hours 38 minutes at 10 cores. The slew round's two
+resized drivers cleared the two pins that failed eco-stager-signoff-1. The
+worst data transition at SS is now 99.3 ps (``load_slew29685/A``) against
+100 ps, which leaves almost no margin. The hold at FF is +5.4 ps at 10 ps
+of uncertainty, on a register ring input. The IR drop is 1.05% against
+1.5%, with each ECO slice counted at its own run's power.
